@@ -127,10 +127,23 @@ $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/detail.sha256
 cts: $(BUILD)/cts/$(DESIGN).odb $(BUILD)/cts/clock.rpt
 
 $(BUILD)/cts/inputs.sha256: $(BUILD)/place/$(DESIGN).odb flow/cts.tcl $(TIMING_INPUTS) FORCE
-	$(call stamp,$(TIMING_SETTINGS) $(SRAM) $(CLOCK_BUFFERS) $(CLOCK_ROOT_BUFFER) $(CLOCK_GATE_DRIVE) $(CLOCK_GATE_SPAN_UM) $(CLOCK_CLUSTER_SIZE) $(CLOCK_CLUSTER_DIAMETER_UM) $(CLOCK_TREE_OPTIONS) $(SRAM_CLOCK_BUFFER) $(SRAM_CLOCK_BUFFER_DELAY_PS) $(SRAM_CLOCK_WIRE_PS_PER_UM) $(CLOCK_WIRE_LAYER) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(HOLD_CELLS))
+	$(call stamp,$(TIMING_SETTINGS) $(SRAM) $(CLOCK_BUFFERS) $(CLOCK_ROOT_BUFFER) $(CLOCK_GATE_DRIVE) $(CLOCK_GATE_SPAN_UM) $(CLOCK_CLUSTER_SIZE) $(CLOCK_CLUSTER_DIAMETER_UM) $(CLOCK_TREE_OPTIONS) $(SRAM_CLOCK_BUFFER) $(SRAM_CLOCK_BUFFER_DELAY_PS) $(SRAM_CLOCK_WIRE_PS_PER_UM) $(CLOCK_WIRE_LAYER))
 
-$(BUILD)/cts/func.odb: $(BUILD)/cts/inputs.sha256
+$(BUILD)/cts/tree.odb: $(BUILD)/cts/inputs.sha256
 	$(call run_logged,IN_DB=$(BUILD)/place/$(DESIGN).odb OUT_DB=$@ REPORT_DIR=$(@D) $(OPENROAD) flow/cts.tcl,$(@D)/cts.log)
+
+# chains ordered again leaf by leaf on the built tree, the report in $(BUILD)/cts/scan_chains.txt
+$(BUILD)/cts/reorder.sha256: $(BUILD)/cts/tree.odb $(SCAN_STITCH) FORCE
+	$(call stamp)
+
+$(BUILD)/cts/reordered.odb: $(BUILD)/cts/reorder.sha256
+	$(call run_logged,$(OPENROAD_PYTHON) $(SCAN_STITCH) --reorder $(BUILD)/cts/tree.odb $@,$(@D)/reorder.log)
+
+$(BUILD)/cts/repair.sha256: $(BUILD)/cts/reordered.odb flow/cts_repair.tcl $(TIMING_INPUTS) FORCE
+	$(call stamp,$(TIMING_SETTINGS) $(CLOCK_WIRE_LAYER) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(HOLD_CELLS))
+
+$(BUILD)/cts/func.odb: $(BUILD)/cts/repair.sha256
+	$(call run_logged,IN_DB=$(BUILD)/cts/reordered.odb OUT_DB=$@ REPORT_DIR=$(@D) CLOCK_TREE_BUILT=1 $(OPENROAD) flow/cts_repair.tcl,$(@D)/repair.log)
 
 $(BUILD)/cts/shift.sha256: $(BUILD)/cts/func.odb flow/shift_hold.tcl flow/load.tcl $(SHIFT_SDC) FORCE
 	$(call stamp,$(TIMING_SETTINGS) $(CLOCK_WIRE_LAYER) $(HOLD_MARGIN_PS) $(HOLD_CELLS))
@@ -222,10 +235,16 @@ signoff: finish
 own-checks: own-scan own-xcheck own-floorplan own-clock own-vt
 
 own-scan:
-	@$(call own_check,$(MAKE) -C tests/scan ODB=$(FINAL_DB) CHAINS=$(CURDIR)/$(BUILD)/place/scan_chains.txt WORK=$(CURDIR)/$(OWN)/scan,scan)
+	@$(call own_check,$(MAKE) -C tests/scan ODB=$(FINAL_DB) CHAINS=$(CURDIR)/$(BUILD)/cts/scan_chains.txt WORK=$(CURDIR)/$(OWN)/scan,scan)
 
-own-xcheck:
-	@$(call own_check,$(MAKE) -C tests/xcheck NETLIST=$(CURDIR)/$(BUILD)/synth/$(DESIGN).v OUT=$(CURDIR)/$(OWN)/xcheck,xcheck)
+# The four-state simulation runs on the synthesised and on the finished netlist, and its bad input (a flop without
+# its reset) is made from the synthesised one, whose register names keep their modules.
+own-xcheck: $(BUILD)/final/$(DESIGN).v
+	@$(call own_check,$(MAKE) -C tests/xcheck check NETLIST=$(CURDIR)/$(BUILD)/synth/$(DESIGN).v OUT=$(CURDIR)/$(OWN)/xcheck && $(MAKE) -C tests/xcheck check broken NETLIST=$(CURDIR)/$(BUILD)/final/$(DESIGN).v BROKEN_NETLIST=$(CURDIR)/$(BUILD)/synth/$(DESIGN).v OUT=$(CURDIR)/$(OWN)/xcheck,xcheck)
+
+# the finished netlist, fillers and taps included
+$(BUILD)/final/$(DESIGN).v: $(BUILD)/final/$(DESIGN).odb tests/scan/netlist.tcl
+	$(call run_logged,ODB=$(CURDIR)/$< NETLIST=$(CURDIR)/$@ $(OPENROAD) tests/scan/netlist.tcl,$(@D)/netlist.log)
 
 own-floorplan:
 	@$(call own_check,$(OPENROAD_PYTHON) -exit scripts/check_floorplan.py $(FINAL_DB),floorplan)

@@ -266,7 +266,8 @@ Scan
    * - ``scan_out[7:0]``
      - outputs of the eight chains
 
-The eight chains are balanced and stitched by location after placement. A
+The eight chains are balanced, stitched by location after placement and
+ordered again along the leaves of the clock trees once those are built. A
 ``DLLx1`` lockup latch sits at every crossing between the ``clk`` and
 ``hclk`` flops of a chain, so no lockup is needed outside the block. The
 scan chain report written by the flow lists every chain in shift order, with

@@ -654,7 +654,12 @@ Design for test
 The block has full scan on eight chains whose lengths differ by at most one
 flop. Synthesis maps the flops
 to cells that have a scan twin, and the flow swaps each for its scan flop
-and stitches the chains by location after placement. In shift mode (``scan_en`` = 1 and
+and stitches the chains by location after placement. Once the clock trees
+are built, each chain is ordered again leaf by leaf: the flops on one leaf
+net of a tree follow one another, and the leaves follow the placement by
+their centres, so that most shift links join flops with the same clock
+arrival and need no hold buffer. The chains keep their ports, their
+lengths, the domain order and the synchronisers' stages. In shift mode (``scan_en`` = 1 and
 ``scan_mode`` = 1) every clock gate is open, ``scan_mode`` holds the internal
 resets inactive, and both clocks run at 5 ns from one tester source.
 
@@ -663,7 +668,8 @@ direction, a ``DLLx1`` lockup latch clocked by the launching domain is placed
 between them, so shift does not depend on the skew between the two trees.
 The stages of each synchroniser stay together on a chain, first stage first,
 so no chain ends on a first stage. The stitching script checks these rules
-and the test enable of every clock gate on the stitched database.
+and the test enable of every clock gate on the stitched database, and again
+after the chains are ordered on the tree.
 
 Threshold voltages
 ------------------

@@ -206,26 +206,7 @@ for {set pair 0} {$pair < [llength $sram_pins] / 2} {incr pair} {
 }
 detailed_placement
 
-# timing after the tree
-# Port budgets count from the built tree, so the constraints are read again with the tree in place.
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-estimate_parasitics -placement
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
-# Hold is repaired with scan_en free, so that the stitched shift paths are repaired too, and with the delay cells
-# that the placement bars, since each stands for several buffers.
-unset_case_analysis [get_ports scan_en]
-unset_dont_use $::env(HOLD_CELLS)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
-set_case_analysis 0 [get_ports scan_en]
-
-# legalisation
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-
-estimate_parasitics -placement
-report_stage_timing $::env(REPORT_DIR)/timing.rpt
-report_design_area
+# The chains are ordered again on the built tree (flow/scan_stitch.py --reorder), and the timing is repaired after
+# that in flow/cts_repair.tcl.
 global_connect
 write_db $::env(OUT_DB)

@@ -155,10 +155,13 @@ def hilbert(x, y, size):
 
 
 def curve_index(block, inst):
+    return curve_point(block, *centre(inst))
+
+
+def curve_point(block, x, y):
     core = block.getCoreArea()
     span = max(core.dx(), core.dy())
     size = 1024
-    x, y = centre(inst)
     gx = min(size - 1, max(0, (x - core.xMin()) * size // span))
     gy = min(size - 1, max(0, (y - core.yMin()) * size // span))
     return hilbert(gx, gy, size)
@@ -186,6 +189,216 @@ def partition(units, chain_count):
                 chain.extend(queue.pop(i))
         chains.append(chain)
     return chains
+
+
+def synchroniser_groups(flops):
+    # synchronisers stay whole, first stage first
+    groups = []
+    grouped = set()
+    for flop in flops:
+        if not is_first_stage(flop) or flop.getId() in grouped:
+            continue
+        # later stages are found by connection, since synthesis may name them after the parent's wires
+        second = functional_successor(flop)
+        if second is None:
+            fail(f"synchroniser first stage {register_name(flop)} does not feed a second stage alone")
+        group = [flop, second]
+        while True:
+            successor = next_stage(group[-1])
+            if successor is None or successor.getId() in {member.getId() for member in group}:
+                break
+            group.append(successor)
+        groups.append(group)
+        grouped.update(member.getId() for member in group)
+    if not groups:
+        fail(f"no synchroniser first stage matches {first_stage_patterns}")
+    return groups
+
+
+def domain_rank(flops):
+    """The smaller domain comes first, so that each chain changes clock at most once, from hclk to clk."""
+    domains = {}
+    for flop in flops:
+        domains.setdefault(domain(flop), 0)
+        domains[domain(flop)] += 1
+    return {name: i for i, name in enumerate(sorted(domains, key=lambda name: (domains[name], str(name))))}
+
+
+# chains ordered again once the clock trees are built
+# At placement the chains follow the curve flop by flop, and most neighbours on it hang from different clock gates,
+# whose subtrees end tens of ps apart, so hold repair pads most links. Once the trees are built, each chain takes
+# its flops leaf by leaf: the flops on one leaf net of a tree come one after another along the curve, and the leaves
+# follow the curve by their centres. Only the links between leaves then cross a skew. The chains keep their ports,
+# their balance, the domain order and the synchronisers' stages.
+def port_cut(port):
+    """The input pin where the chain's own path to a scan_out port begins.
+
+    Placement may have buffered the last flop's output for its functional loads and the port together, so the
+    path is followed back from the port only through buffers and inverters that drive nothing else."""
+    net = port.getNet()
+    cut = None
+    while net is not None:
+        source = driver(net)
+        if source is None or not is_passing(source.getInst()) or len(signal_inputs(source.getInst())) != 1:
+            break
+        cut = signal_inputs(source.getInst())[0]
+        upstream = cut.getNet()
+        if upstream is None or len(loads_of(upstream)) != 1:
+            break
+        net = upstream
+    return cut
+
+
+def reachable_nets(net):
+    """The nets that net reaches through buffers and inverters, net included."""
+    found = set()
+    pending = [net]
+    while pending:
+        current = pending.pop()
+        if current is None or current.getId() in found:
+            continue
+        found.add(current.getId())
+        for iterm in current.getITerms():
+            inst = iterm.getInst()
+            if iterm.isInputSignal() and is_passing(inst) and len(signal_inputs(inst)) == 1:
+                pending.append(inst.getFirstOutput().getNet())
+    return found
+
+
+def loads_of(net):
+    return [iterm for iterm in net.getITerms() if iterm.isInputSignal()] + list(net.getBTerms())
+
+
+# functional connections
+# Each functional input pin and output port is traced back through buffers and inverters to the pin or port that
+# drives it, with the parity of the inverters on the way. Ordering the chains again may change scan inputs, lockup
+# latches and the scan_out paths only, so the map must not change.
+def functional_sources(block):
+    cache = {}
+
+    def source_of(net):
+        if net is None:
+            return None
+        if net.getId() in cache:
+            return cache[net.getId()]
+        result = None
+        ports = [bterm for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
+        source = driver(net)
+        if ports:
+            result = (plain(ports[0].getName()), 0)
+        elif source is not None:
+            inst = source.getInst()
+            inputs = signal_inputs(inst)
+            if is_passing(inst) and len(inputs) == 1:
+                upstream = source_of(inputs[0].getNet())
+                if upstream is not None:
+                    result = (upstream[0], upstream[1] ^ bool(inverting.match(inst.getMaster().getName())))
+            else:
+                result = (f"{plain(inst.getName())}/{source.getMTerm().getName()}", 0)
+        cache[net.getId()] = result
+        return result
+
+    sources = {}
+    for inst in block.getInsts():
+        master = inst.getMaster().getName()
+        if is_passing(inst) or lockup.match(master):
+            continue
+        for iterm in inst.getITerms():
+            if not iterm.isInputSignal() or (is_flop(inst) and iterm.getMTerm().getName() == "SI"):
+                continue
+            if iterm.getNet() is not None and iterm.getNet().getSigType() in ("POWER", "GROUND", "CLOCK"):
+                continue
+            sources[f"{plain(inst.getName())}/{iterm.getMTerm().getName()}"] = source_of(iterm.getNet())
+    for bterm in block.getBTerms():
+        if bterm.getIoType() == "OUTPUT" and not chain_port.match(plain(bterm.getName())):
+            sources[plain(bterm.getName())] = source_of(bterm.getNet())
+    return sources
+
+
+def compare_function(before, after):
+    changed = sorted(key for key in set(before) | set(after) if before.get(key) != after.get(key))
+    for key in changed[:20]:
+        errors.append(f"functional input {key} was driven by {before.get(key)} and is now by {after.get(key)}")
+    if len(changed) > 20:
+        errors.append(f"{len(changed) - 20} more functional inputs changed their driver")
+    return len(changed)
+
+
+def restitch(block, db, ports):
+    latch_master = db.findMaster(lockup_master)
+    if latch_master is None:
+        fail(f"{lockup_master} is not in the libraries read")
+    old = trace(block, ports)
+    if errors:
+        fail(f"the chains to be ordered again do not trace: {errors[0]}")
+
+    starts = []
+    ends = []
+    for index, (chain, (scan_in, scan_out)) in enumerate(zip(old, ports)):
+        if any(position == 0 for latch, position in chain["latches"]):
+            fail(f"chain {index} starts on a lockup latch")
+        starts.append(chain["flops"][0].findITerm("SI").getNet())
+        end = port_cut(scan_out)
+        if end is None:
+            fail(f"chain {index} does not reach {plain(scan_out.getName())} through a buffer")
+        last = chain["flops"][-1]
+        if end.getNet().getId() not in reachable_nets(last.findITerm("QN").getNet()):
+            fail(f"the path to {plain(scan_out.getName())} does not start at the last flop of chain {index}")
+        ends.append(end)
+
+    # the old links
+    released = []
+    for chain in old:
+        for latch, position in chain["latches"]:
+            released.append(latch.findITerm("D").getNet())
+            output = latch.findITerm("Q").getNet()
+            for iterm in [iterm for iterm in output.getITerms()]:
+                iterm.disconnect()
+            odb.dbNet.destroy(output)
+            odb.dbInst.destroy(latch)
+        for flop in chain["flops"]:
+            released.append(flop.findITerm("SI").getNet())
+            flop.findITerm("SI").disconnect()
+    for end in ends:
+        released.append(end.getNet())
+        end.disconnect()
+    start_ids = {net.getId() for net in starts}
+    seen = set()
+    for net in released:
+        if net is not None and net.getId() not in start_ids and net.getId() not in seen:
+            seen.add(net.getId())
+            release_constant(net)
+
+    # leaves along the curve
+    flops = [flop for chain in old for flop in chain["flops"]]
+    groups = synchroniser_groups(flops)
+    grouped = {member.getId() for group in groups for member in group}
+    leaves = {}
+    for flop in flops:
+        if flop.getId() not in grouped:
+            leaves.setdefault((domain(flop), flop.findITerm("CLK").getNet().getId()), []).append(flop)
+    units = [(group, curve_index(block, group[0])) for group in groups]
+    for members in leaves.values():
+        members.sort(key=lambda flop: curve_index(block, flop))
+        points = [centre(flop) for flop in members]
+        x = sum(point[0] for point in points) // len(points)
+        y = sum(point[1] for point in points) // len(points)
+        units.append((members, curve_point(block, x, y)))
+    rank = domain_rank(flops)
+    units.sort(key=lambda unit: (rank[domain(unit[0][0])], unit[1]))
+
+    # a synchroniser stays whole, the flops of a leaf may be split between chains
+    pieces = []
+    for members, point in units:
+        if members[0].getId() in grouped:
+            pieces.append(members)
+        else:
+            pieces.extend([flop] for flop in members)
+    chains = partition(pieces, len(ports))
+    for index, chain in enumerate(chains):
+        last = link(block, latch_master, chain, index, starts[index])
+        ends[index].connect(last)
+    print(f"scan_stitch: {len(flops)} flops ordered again on {len(leaves)} leaves and {len(groups)} synchronisers")
 
 
 # ports and nets
@@ -251,6 +464,26 @@ def place_near(inst, x, y, block):
     inst.setPlacementStatus("PLACED")
 
 
+def link(block, latch_master, chain, index, previous):
+    """Joins one chain's flops from the net `previous` on and returns the net of its last output."""
+    for position, flop in enumerate(chain):
+        if position > 0:
+            launch = chain[position - 1]
+            if domain(launch) != domain(flop):
+                latch = odb.dbInst.create(block, latch_master, f"scan_lockup_{index}_{position}")
+                if latch is None:
+                    fail(f"instance scan_lockup_{index}_{position} exists already")
+                latch.findITerm("D").connect(previous)
+                latch.findITerm("CLK").connect(launch.findITerm("CLK").getNet())
+                previous = unique_net(block, f"scan_lockup_{index}_{position}_q")
+                latch.findITerm("Q").connect(previous)
+                (ax, ay), (bx, by) = centre(launch), centre(flop)
+                place_near(latch, (ax + bx) // 2, (ay + by) // 2, block)
+        flop.findITerm("SI").connect(previous)
+        previous = output_net(block, flop.findITerm("QN"), f"scan_chain_{index}_{position}_qn")
+    return previous
+
+
 def stitch(block, db, chains, ports):
     latch_master = db.findMaster(lockup_master)
     buffer_master = db.findMaster(port_buffer_master)
@@ -258,20 +491,7 @@ def stitch(block, db, chains, ports):
         fail(f"{lockup_master} or {port_buffer_master} is not in the libraries read")
 
     for index, (chain, (scan_in, scan_out)) in enumerate(zip(chains, ports)):
-        previous = scan_input_net(block, scan_in)
-        for position, flop in enumerate(chain):
-            if position > 0:
-                launch = chain[position - 1]
-                if domain(launch) != domain(flop):
-                    latch = odb.dbInst.create(block, latch_master, f"scan_lockup_{index}_{position}")
-                    latch.findITerm("D").connect(previous)
-                    latch.findITerm("CLK").connect(launch.findITerm("CLK").getNet())
-                    previous = unique_net(block, f"scan_lockup_{index}_{position}_q")
-                    latch.findITerm("Q").connect(previous)
-                    (ax, ay), (bx, by) = centre(launch), centre(flop)
-                    place_near(latch, (ax + bx) // 2, (ay + by) // 2, block)
-            flop.findITerm("SI").connect(previous)
-            previous = output_net(block, flop.findITerm("QN"), f"scan_chain_{index}_{position}_qn")
+        previous = link(block, latch_master, chain, index, scan_input_net(block, scan_in))
 
         # scan_out was tied low until now
         old = scan_out.getNet()
@@ -424,7 +644,9 @@ def report(chains, path):
 
 arguments = sys.argv[1:]
 check_only = arguments[:1] == ["--check"]
-if check_only:
+reorder = arguments[:1] == ["--reorder"]
+compare = arguments[:1] == ["--compare"]
+if check_only or reorder or compare:
     arguments = arguments[1:]
 input_path = arguments[0]
 output_path = arguments[1] if len(arguments) > 1 else input_path
@@ -436,7 +658,21 @@ odb.read_db(db, input_path)
 block = db.getChip().getBlock()
 ports = chain_ports(block)
 
-if not check_only:
+if compare:
+    other = odb.dbDatabase.create()
+    odb.read_db(other, arguments[1])
+    changed = compare_function(functional_sources(block), functional_sources(other.getChip().getBlock()))
+    print(f"scan_stitch: {changed} functional inputs differ between {input_path} and {arguments[1]}")
+    for error in errors:
+        print(f"scan_stitch: error: {error}")
+    sys.stdout.flush()
+    os._exit(1 if changed else 0)
+elif reorder:
+    before = functional_sources(block)
+    restitch(block, db, ports)
+    changed = compare_function(before, functional_sources(block))
+    print(f"scan_stitch: {len(before)} functional inputs traced, {changed} changed by the new order")
+elif not check_only:
     flops = [inst for inst in block.getInsts() if is_flop(inst)]
     if not flops:
         fail("no scan flops, so scan_swap.py has not run")
@@ -446,38 +682,19 @@ if not check_only:
     if unplaced:
         fail(f"{len(unplaced)} flops are not placed, for example {plain(unplaced[0].getName())}")
 
-    # synchronisers stay whole, first stage first
-    groups = []
-    grouped = set()
-    for flop in flops:
-        if not is_first_stage(flop) or flop.getId() in grouped:
-            continue
-        # later stages are found by connection, since synthesis may name them after the parent's wires
-        second = functional_successor(flop)
-        if second is None:
-            fail(f"synchroniser first stage {register_name(flop)} does not feed a second stage alone")
-        group = [flop, second]
-        while True:
-            successor = next_stage(group[-1])
-            if successor is None or successor.getId() in {member.getId() for member in group}:
-                break
-            group.append(successor)
-        groups.append(group)
-        grouped.update(member.getId() for member in group)
-    if not groups:
-        fail(f"no synchroniser first stage matches {first_stage_patterns}")
+    groups = synchroniser_groups(flops)
 
     # domains one after another, each along the curve
+    grouped = {member.getId() for group in groups for member in group}
     units = groups + [[flop] for flop in flops if flop.getId() not in grouped]
-    domains = {}
-    for flop in flops:
-        domains.setdefault(domain(flop), 0)
-        domains[domain(flop)] += 1
-    rank = {name: i for i, name in enumerate(sorted(domains, key=lambda name: (domains[name], str(name))))}
+    rank = domain_rank(flops)
     units.sort(key=lambda unit: (rank[domain(unit[0])], curve_index(block, unit[0])))
 
     chains = partition(units, len(ports))
+    before = functional_sources(block)
     stitch(block, db, chains, ports)
+    changed = compare_function(before, functional_sources(block))
+    print(f"scan_stitch: {len(before)} functional inputs traced, {changed} changed by the stitch")
 
 traced = check(block, ports)
 report(traced, report_path)

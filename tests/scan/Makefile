@@ -1,6 +1,6 @@
 ROOT := $(abspath ../..)
 ODB ?= $(ROOT)/build/flow/final/resampler.odb
-CHAINS ?= $(ROOT)/build/flow/place/scan_chains.txt
+CHAINS ?= $(ROOT)/build/flow/cts/scan_chains.txt
 WORK ?= $(ROOT)/build/scan/shift
 BROKEN_CHAIN ?= 3
 
