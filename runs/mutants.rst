@@ -38,15 +38,19 @@ disabled and reads STALLS.
 On 9f9b575 with eleven runs, coverage stayed at 100% of lines and branches. The caught mutants of
 each draw, over all modules and in control logic, are:
 
-============  ==================  ==================  ==================
-Draw          b41a4b2             16891f8             9f9b575
-============  ==================  ==================  ==================
-default       28 of 30, 19 of 20  29 of 30, 20 of 20  29 of 30, 20 of 20
-``--seed 2``  not run             29 of 30, 20 of 20  not run
-``--seed 3``  not run             26 of 30, 18 of 20  27 of 30, 18 of 20
-============  ==================  ==================  ==================
+============  ==================  ==================  ==================  ==================
+Draw          b41a4b2             16891f8             9f9b575             9df08a7
+============  ==================  ==================  ==================  ==================
+default       28 of 30, 19 of 20  29 of 30, 20 of 20  29 of 30, 20 of 20  29 of 30, 20 of 20
+``--seed 2``  not run             29 of 30, 20 of 20  not run             29 of 30, 20 of 20
+``--seed 3``  not run             26 of 30, 18 of 20  27 of 30, 18 of 20  27 of 30, 18 of 20
+============  ==================  ==================  ==================  ==================
 
-16891f8 added the rounding run and the snapshot read, and 9f9b575 the long STALLS count. The
+16891f8 added the rounding run and the snapshot read, and 9f9b575 the long STALLS count. The column
+9df08a7 is the RTL of commit 6ea5d41 under ``signoff`` 1.6d: the default draw from the full ``signoff run``
+of the clean-clone build brought to 9df08a7, and the other two from ``signoff run signoff/resampler.toml
+--only mutants --seed N``. Its survivors are those of the list below; the ``--seed 2`` one is the multiplexer
+of the leading-one search at product bit 7, whose input is chosen only for products below 256. The
 survivors that remain change no specified output:
 
 - The leading-one search of the sine product below bit 9 (default draw, and ``--seed 2`` and
@@ -54,10 +58,11 @@ survivors that remain change no specified output:
   so its count does not change the weight.
 - Bit 3 of the leading-one count stuck at 0 for products below bit 27 (``--seed 3``). The weight
   generator copy with this change matched every weight of the table on both axes.
-- The Booth digit pattern 001 or 010 stuck at 0 in the encoder of horizontal tap 4 in the MAC array
-  (``--seed 3``). Which digit the draw took was not traced. The top digit sees these patterns only
-  for a positive weight, and this tap's weight is never positive, while a lower digit sees them for
-  most weights of the tap.
+- The Booth digit pattern 001 stuck at 0 in the encoder of horizontal tap 4 in the MAC array
+  (``--seed 3``). The mutated netlist of the 9df08a7 draw compares bits 65 to 63 of the registered
+  horizontal weights with 001, which are bits 9 to 7 of tap 4's weight, digit 4. Tap 4's weights in
+  the model's table run from -606 to 0 over all 4096 phases, and their bits 9 to 7 take only the
+  patterns 000, 011, 100, 101, 110 and 111, so no input reaches this mutant.
 - ``waiting`` stuck at 1 in the completion of a counter read (``--seed 3``). It loads the read data
   register during a main reset with no read waiting, which shows on ``hrdata`` only outside a read's
   data phase.
