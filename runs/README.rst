@@ -34,11 +34,19 @@ residual in one sum         6      place      -223.0    -5.35     -3.7       -- 
 residual in one sum         6      cts        -27.8     -0.06     13.0       --        --     11,456
 residual in one sum         6      route      -15.1     -0.10     13.9       0         0      11,546
 residual in one sum         6      finish     14.3      0.0       7.3        0         0      11,546
+chains on the tree, first   6      cts        -4.2      -0.01     13.6       --        --     11,165
+chains on the tree, first   6      route      -12.4     -0.07     12.2       0         0      11,250
+chains on the tree, first   6      finish     12.0      0.0       9.3        0         0      11,250
+chains on the tree          6      cts        -4.2      -0.01     13.6       --        --     11,165
+chains on the tree          6      route      -12.4     -0.07     12.2       0         0      11,250
+chains on the tree          6      finish     13.0      0.0       9.5        0         0      11,250
 ==========================  =====  =========  ========  ========  =========  ========  =====  ==========
 
 Rows from "gates split" on come from runs with the clock gates split beside their registers and, from "gates
 split, SLVT clocks", SLVT clock cells. "constant flops kept" is the synthesis of commit be2dde0 on RTL 9459acf,
-and "residual in one sum" is RTL 6ea5d41, built from a clean checkout by ``make signoff``. The eco rows give the
+and "residual in one sum" is RTL 6ea5d41, built from a clean checkout by ``make signoff``. "chains on the tree"
+orders the scan chains again on the built clock tree (scan-reorder.rst); its first run moved a functional buffer
+and failed equivalence. The eco rows give the
 flow's own extraction of the routed block, before and after the repair stage. The route row of a run gives the
 figures after repair on global route.
 
@@ -60,6 +68,8 @@ Records
 - closure.rst: the routed block from the split tree to a clean setup, the repair stage on the routed block, and
   the RTL change to the centre tap's residual.
 - signoff-runs.rst: what each whole sign-off run failed and what changed in answer, and the clean-checkout runs.
+- scan-reorder.rst: the scan chains ordered again on the built clock tree, which took the hold buffers from
+  4,064 to 1,195 at the clock tree stage, and the first run's functional error and its check.
 - views.rst: the hand-off views of the clean run and their check.
 - mutants.rst: coverage and the mutant draws, with the tests that now catch the survivors and why the rest change
   no specified output.

@@ -1,16 +1,16 @@
 name,figure,value
 resampler,bench_cycles_per_sample,6
 resampler,bench_latency_cycles,31
-resampler,cell_area_um2,8636.68
+resampler,cell_area_um2,8341.13
 resampler,core_area_um2,19905.8
 resampler,die_area_um2,21170.2
 resampler,excepted_endpoints,80
 resampler,exceptions,12
-resampler,hold_slack_ns,0.006187
+resampler,hold_slack_ns,0.00671
 resampler,max_delays_ns,0.943
 resampler,period_ns,0.943
-resampler,power_mw,60.9043
-resampler,setup_slack_ns,0.014309
+resampler,power_mw,60.8573
+resampler,setup_slack_ns,0.012961
 resampler,synth_cells,50234
 resampler,timed_endpoints,30832
-resampler,wire_length_um,243060
+resampler,wire_length_um,252455

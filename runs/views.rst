@@ -31,3 +31,12 @@ FF          146.4 to 195.4       46.7 to 50.9         395.2
 ==========  ===================  ===================  ======================
 
 The views were not read into a texture unit, and the SRAM has one typical view, read at every corner.
+
+Views of the block with the chains ordered on the tree
+------------------------------------------------------
+
+``make views`` was run again on the finished block of the working build at commit 6c62962 (runs/scan-reorder.rst,
+second run), and scripts/check_views.py passed 54 of 54 items. The insertion delays in the models were
+222.5 to 306.3 ps on ``clk`` and 74.9 to 81.7 ps on ``hclk`` at SS, 173.0 to 233.9 and 56.1 to 61.7 ps at TT, and
+146.1 to 195.4 and 46.7 to 51.7 ps at FF. The slowest output was 732.8 ps at SS, 526.8 ps at TT and 412.2 ps at
+FF, about 20 ps more than in the clean run's views above; which output it is was not read.
