@@ -179,7 +179,11 @@ routed block*).
        through all eight chains of the placed and of the clock tree
        databases, and of the finished block of the clean-checkout sign-off
        run at commit 34136e1, and compared it at ``scan_out``, and failed in
-       chain 3 alone when one scan input was moved.
+       chain 3 alone when one scan input was moved. The chains are now
+       ordered again on the clock tree, keeping the ``hclk`` flops first;
+       run record *Scan chains ordered on the clock tree*: one lockup latch,
+       and the shift simulation of the finished block of the clean run at
+       commit 130ff13 passed.
 
 Near f = 1 the tap at distance f - 1 reaches the same 0/0 point of sine
 times reciprocal as the centre tap does near f = 0. This is not a fault of

@@ -72,4 +72,5 @@ uses them. The split gave 87 gates 205 copies. The SLVT share of all cells rose 
 
 Of the hold buffers, 3,463 end at a scan input. The chains run from flop to flop with no logic, and flops in
 one chain sit under different gate copies, so the 15 ps hold margin is met there with one or two delay cells a
-link. This costs about 8% of the cells and has not been worked on.
+link. This cost about 8% of the cells; scan-reorder.rst gives the chains ordered on the clock tree, which took
+the stage's hold buffers to 1,195.

@@ -80,5 +80,6 @@ Both are within the 350 ps and 80 ps limits. The skew of the last run is 9 ps fr
 Not done
 --------
 
-The hold buffers that the chains need (about 3,500 of 4,064 end at a scan input) were not reduced. The repair
-stage does not repair hold, and none was needed in these runs.
+The hold buffers that the chains need (about 3,500 of 4,064 end at a scan input) were not reduced in these
+runs; the chains ordered on the clock tree later took them to 1,195 (scan-reorder.rst). The repair stage does not
+repair hold, and none was needed in these runs.

@@ -91,3 +91,21 @@ Last, ``make signoff`` was run in one go from a fresh clone at commit aaaa374, w
 79 minutes from synthesis to the end of the own checks, gave the same stage figures as the clean run before it
 (clock tree stage -27.8 ps, extracted block +14.3 ps, clk tree 311.1 ps and 71.1 ps), and ended with SIGNOFF OPEN,
 28 checks passed, the throughput goal open, and every own check passed.
+
+Clean runs with the chains ordered on the tree
+----------------------------------------------
+
+With the scan chains ordered on the clock tree (scan-reorder.rst), ``make signoff`` was run from a fresh clone at
+commit 130ff13 with an empty build folder and an empty HOME. It took 98 minutes, sharing the machine with other
+runs, and gave the same stage figures and the same sign-off figures as the working build's run: setup +13.0 ps,
+hold +6.7 ps, 8,341.1 um2 of cells, 252,455 um of wire and 60.9 mW. Its verdict was SIGNOFF FAIL with 27 checks
+passed, since runs/signoff.csv still held the figures of the earlier clean run and ``record`` failed on cell area
+and wire length; every own check passed. The figures were then recorded from the working build (commit
+1d4e0b5), the clone was brought to that commit, which changed only files under runs/, and ``make signoff`` was
+run in it once more. It rebuilt nothing and gave SIGNOFF OPEN with 28 checks passed, the record
+among them, and the throughput goal as the one open item; every own check passed again.
+
+The DRC deck samples 44 of the die's 216 windows in each draw. On the working build's finished block, three more
+draws (``signoff run signoff/resampler.toml --only drc --seed N`` for N of 1 to 3) passed as well, each with 44
+windows and 15,462 to 16,731 markers in the rules that stock blocks also break, which ``signoff`` does not judge.
+How far the four draws overlap was not counted.

@@ -8,11 +8,13 @@ holds the enable, the status and two counters. The block has about 50,000 placed
 
 ![Routed block at LANES = 6: weight generator orange, MAC array blue, register file green, SRAMs dark](runs/routed.png)
 
-The design is **not signed off**. One `make signoff` from a clean checkout of commit aaaa374 (RTL 6ea5d41) rebuilt
-the block to GDS in 79 minutes and gave SIGNOFF OPEN with 28 checks passed, including the record of
-runs/signoff.csv, and all of the project's own checks passed (runs/signoff-runs.rst). The one open item is the
-throughput goal: its locked limit of 3.0 cycles a sample is the 12-lane figure, while the block has six lanes,
-which the requirements allow at 6.0 (signoff/pending).
+The design is **not signed off**. One `make signoff` from a clean checkout of commit 130ff13 (RTL 6ea5d41) rebuilt
+the block to GDS and judged it; after the same figures, from the working build, were recorded in
+runs/signoff.csv, `make signoff` in the same
+clone at commit 1d4e0b5 rebuilt nothing and gave SIGNOFF OPEN with 28 checks passed, and all of the project's
+own checks passed (runs/signoff-runs.rst). The one open item is the throughput goal: its locked limit of 3.0 cycles
+a sample is the 12-lane figure, while the block has six lanes, which the requirements allow at 6.0
+(signoff/pending).
 
 The RTL was frozen at commit 9459acf. One change has been made since, in commit 6ea5d41, for a setup miss of the
 routed block: the weight generator adds the parts of the centre tap's residual in one sum (runs/closure.rst).
@@ -21,26 +23,27 @@ From there an RTL change needs a reason from a report, a review or a failing tes
 ## Targets
 
 Each figure names the run that gave it and the commit of its RTL. Setup is at SS (0.63 V, 100 C) with 5% OCV and
-28 ps of uncertainty, hold at FF. "Clean run" is that `make signoff` at commit 34136e1 (RTL 6ea5d41), whose
-stages are the "residual in one sum" rows of runs/README.rst.
+28 ps of uncertainty, hold at FF. "Clean run" is that `make signoff` from a clean checkout of commit 130ff13
+(RTL 6ea5d41), with the scan chains ordered on the clock tree, whose stages are the "chains on the tree" rows of
+runs/README.rst.
 
 | Target | Specification | Measured | Status | Run |
 |---|---|---|---|---|
-| Main clock, setup at SS, routed | 943 ps, slack >= 0 | +14.3 ps, no endpoint misses | met | clean run, `signoff` slack |
-| Hold at FF and in shift, routed | slack >= 0 | +6.2 ps | met | clean run, `signoff` slack |
+| Main clock, setup at SS, routed | 943 ps, slack >= 0 | +13.0 ps, no endpoint misses | met | clean run, `signoff` slack |
+| Hold at FF and in shift, routed | slack >= 0 | +6.7 ps | met | clean run, `signoff` slack |
 | Throughput | one sample every 36/`LANES` cycles | 6.0 cycles a sample at `LANES` = 6 (the locked goal states 3.0, the 12-lane figure) | met, goal listed | clean run, bench test=workload |
 | Latency | at most 32 cycles | 31 cycles | met | clean run, bench test=workload |
-| Size | about 50,000 placed cells | 50,234 synthesised, 52,855 placed (taps aside), 59,527 finished with the clock trees and hold buffers | met | clean run, `signoff` size and the placed and finished databases |
+| Size | about 50,000 placed cells | 50,234 synthesised, 52,855 placed (taps aside), 56,630 finished with the clock trees and 1,250 hold buffers | met | clean run, `signoff` size and the placed and finished databases |
 | Outline | 3:2 at 52% starting utilisation | die 178.2 x 118.8 um, core 173.88 x 114.48 um, 51.5% at floorplan | met | scripts/check_floorplan.py in the clean run |
 | Pins, macro orientation, keep-outs, layers, chains | as the plan gives | 60 of 60 checks pass on the finished block | met | scripts/check_floorplan.py in the clean run |
-| Clock insertion, `clk` | at most 350 ps | 311.1 ps | met | flow/clock_report.tcl on the finished block, clean run |
-| Clock skew, `clk` | at most 80 ps | 71.1 ps | met | same |
-| Clock insertion and skew, `hclk` | 350 ps, 80 ps | 92.2 ps, 3.2 ps | met | same |
-| SLVT share | at most 35% of cells | 4.5% (2,652 of 59,527 cells, taps and fillers aside) | met | scripts/check_vt.py on the finished block, clean run |
-| Scan | at most eight balanced chains | 8 chains of 921 to 922 flops, one lockup latch; shift simulation passes | met | flow/scan_stitch.py, tests/scan in the clean run |
-| Routing | no overflow, no router markers | 0 overflow (15.1% of resources), 0 markers | met | clean run, route stage |
+| Clock insertion, `clk` | at most 350 ps | 311.0 ps | met | flow/clock_report.tcl on the finished block, clean run |
+| Clock skew, `clk` | at most 80 ps | 71.7 ps | met | same |
+| Clock insertion and skew, `hclk` | 350 ps, 80 ps | 93.7 ps, 5.0 ps | met | same |
+| SLVT share | at most 35% of cells | 4.7% (2,660 of 56,630 cells, taps and fillers aside) | met | scripts/check_vt.py on the finished block, clean run |
+| Scan | at most eight balanced chains | 8 chains of 921 to 922 flops, one lockup latch, ordered leaf by leaf on the clock tree; shift simulation passes | met | flow/scan_stitch.py, tests/scan in the clean run |
+| Routing | no overflow, no router markers | 0 overflow (15.7% of resources), 0 markers | met | clean run, route stage |
 | Static IR drop | at most 3% per rail | passes `signoff` ir | met | clean run |
-| DRC, LVS, routing, equivalence, crossings, gatesim | clean | pass: DRC 3 of 3, LVS 7 of 7, routing 5 of 5, equiv 6 of 6, crossings 7 of 7, gatesim 22 of 22 | met | clean run |
+| DRC, LVS, routing, equivalence, crossings, gatesim | clean | pass: DRC 3 of 3 (and in three more window draws), LVS 7 of 7, routing 5 of 5, equiv 6 of 6, crossings 7 of 7, gatesim 22 of 22 | met | clean run |
 | Slew and port buffers | Liberty limits | pass | met | clean run, `signoff` electrical |
 | Testbench, coverage, mutants | pass, 90% lines and branches, 26 of 30 and 14 of 20 | pass | met | clean run and `make ci` |
 
@@ -69,7 +72,8 @@ The stages run one by one with `make synth`, `make floorplan`, `make pdn`, `make
 `make views` writes the hand-off views (abstract, timing models, netlists, SPEF, GDS, SDC) under build/flow/views/.
 `make signoff` rebuilds the layout, runs `signoff run signoff/resampler.toml`, and then the project's own checks
 of what `signoff` does not measure, each logged under build/signoff/own/: the scan shift simulation of the
-finished block (tests/scan), the four-state simulation after reset (tests/xcheck, on the synthesised netlist),
+finished block (tests/scan), the four-state simulation after reset (tests/xcheck, on the synthesised and on the
+finished netlist),
 the floorplan, pin and chain targets (scripts/check_floorplan.py), clock insertion and skew
 (flow/clock_report.tcl) and the SLVT share (scripts/check_vt.py). It fails if `signoff` fails or any own check
 does. `make -C tests/weight_generator` runs the weight generator against the model on every phase.
