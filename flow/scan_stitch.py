@@ -95,25 +95,37 @@ def domain(inst):
 
 
 # fanout through buffers and inverters
-def sinks(net):
-    found = []
-    seen = set()
+def passes_through(iterm):
+    """Whether a chain or a functional value passes this input pin on to the cell's output."""
+    inst = iterm.getInst()
+    return iterm.isInputSignal() and is_passing(inst) and len(signal_inputs(inst)) == 1
+
+
+def reachable_nets(net):
+    """The nets that net reaches through buffers and inverters, net included, by id in the order first reached."""
+    found = {}
     pending = [net]
     while pending:
         current = pending.pop()
-        if current is None or current.getId() in seen:
+        if current is None or current.getId() in found:
             continue
-        seen.add(current.getId())
-        found.extend(current.getBTerms())
+        found[current.getId()] = current
         for iterm in current.getITerms():
-            if not iterm.isInputSignal():
-                continue
-            inst = iterm.getInst()
-            if is_passing(inst) and len(signal_inputs(inst)) == 1:
-                pending.append(inst.getFirstOutput().getNet())
-            else:
-                found.append(iterm)
+            if passes_through(iterm):
+                pending.append(iterm.getInst().getFirstOutput().getNet())
     return found
+
+
+def sinks(net):
+    found = []
+    for current in reachable_nets(net).values():
+        found.extend(current.getBTerms())
+        found.extend(iterm for iterm in current.getITerms() if iterm.isInputSignal() and not passes_through(iterm))
+    return found
+
+
+def loads_of(net):
+    return [iterm for iterm in net.getITerms() if iterm.isInputSignal()] + list(net.getBTerms())
 
 
 def functional_successor(flop):
@@ -249,26 +261,6 @@ def port_cut(port):
     return cut
 
 
-def reachable_nets(net):
-    """The nets that net reaches through buffers and inverters, net included."""
-    found = set()
-    pending = [net]
-    while pending:
-        current = pending.pop()
-        if current is None or current.getId() in found:
-            continue
-        found.add(current.getId())
-        for iterm in current.getITerms():
-            inst = iterm.getInst()
-            if iterm.isInputSignal() and is_passing(inst) and len(signal_inputs(inst)) == 1:
-                pending.append(inst.getFirstOutput().getNet())
-    return found
-
-
-def loads_of(net):
-    return [iterm for iterm in net.getITerms() if iterm.isInputSignal()] + list(net.getBTerms())
-
-
 # functional connections
 # Each functional input pin and output port is traced back through buffers and inverters to the pin or port that
 # drives it, with the parity of the inverters on the way. Ordering the chains again may change scan inputs, lockup
@@ -352,7 +344,7 @@ def restitch(block, db, ports):
         for latch, position in chain["latches"]:
             released.append(latch.findITerm("D").getNet())
             output = latch.findITerm("Q").getNet()
-            for iterm in [iterm for iterm in output.getITerms()]:
+            for iterm in list(output.getITerms()):
                 iterm.disconnect()
             odb.dbNet.destroy(output)
             odb.dbInst.destroy(latch)
@@ -443,7 +435,7 @@ def scan_input_net(block, bterm):
 
 
 def release_constant(net):
-    while net is not None and not net.getBTerms() and not [i for i in net.getITerms() if i.isInputSignal()]:
+    while net is not None and not loads_of(net):
         source = driver(net)
         upstream = None
         if source is not None:
