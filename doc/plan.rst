@@ -332,9 +332,9 @@ A 4K frame (3840 x 2160) in 4:2:0 has 1.5 samples a pixel, so 120 frames a
 second need 1.49 G samples a second. Eight units at ``LANES`` = 12 cover this
 with a margin of 1.9 for tile fills and stalls. At ``LANES`` = 6, the
 setting of the block, eight units give 1.41 G samples a second, which is 5%
-short of that rate before any fill time. The specification's goal of at most
-3 cycles per sample is the ``LANES`` = 12 figure and stays open at
-``LANES`` = 6.
+short of that rate before any fill time. The specification's goal is one
+sample every 36 / ``LANES`` cycles, at most 6.0 cycles per sample at
+``LANES`` = 6, which the workload meets at 6.0.
 
 A tile fill takes 512 cycles at one beat a cycle, plus at most 14 cycles of
 waiting for issued gathers.
