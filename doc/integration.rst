@@ -1,19 +1,49 @@
 Integration notes
 =================
 
-The resampler is delivered to the texture unit as a hard macro, one for each
-of its eight resamplers. It is a 3:2 rectangle with the request and fill pins
-on the west edge, the result pins on the east edge, the AHB pins on the south
-edge, both clocks at the south-west corner and the scan pins on the north
-edge. The ports and registers are specified in *Resampler interface*, and
-the outline and pin placement in *Resampler specification*, section
-Floorplan.
+The resampler is delivered to the texture unit as a hard macro in ASAP7, one
+instance for each of its eight resamplers. The block is 178.2 x 118.8 um. Its
+eight 256 x 32 SRAMs stand in a row along the north edge, the request and
+fill ports are on the west edge, the result port is on the east edge, the
+AHB slave is on the south edge, and both clocks enter at the south-west
+corner. The main clock ``clk`` runs at 943 ps and the fabric clock ``hclk``
+at 2.5 ns. Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF, with
+5% on-chip variation. The ports, registers and resets are specified in
+*Resampler interface*, and the floorplan, clocking and power grid in
+*Resampler specification*.
+
+Figures
+-------
+
+The figures in these notes are those of the clean run, the ``make signoff``
+from a clean checkout of commit 130ff13 (RTL 6ea5d41), judged again at
+commit 1d4e0b5 (run record *Sign-off of the routed block*, section Clean
+runs with the chains ordered on the tree). It gave SIGNOFF OPEN with 28
+checks passed. Its one open item was the throughput goal, then locked at 3.0
+cycles a sample. The goal now stands at 6.0 cycles a sample, which the run
+meets (section Throughput and latency).
+
+Figures that the summary of that run does not give were read from the reports
+of ``signoff`` on the working build of the same layout (commit 6c62962, run
+record *Scan chains ordered on the clock tree*, second run). These are the
+single paths, the slack of each interface, the mean clock arrivals, the static
+drop and the power by group. That run gave the same setup and hold slack, cell
+area, wire length and power as the clean run. The views are those that
+``make views`` wrote from the finished block of that build (run record
+*Hand-off views of the clean run*, section Views of the block with the chains
+ordered on the tree).
+
+A figure on a path that starts or ends at an SRAM rests on the macro's one
+typical view, and the power and the static drop rest on an assumed SRAM
+power. Such figures are marked as estimates where they appear, and section
+Caveats gives the reasons. Every other figure is measured by the run on the
+routed layout with its extracted parasitics.
 
 Hand-off views
 --------------
 
 ``make views`` writes the hand-off views to build/flow/views/ from the
-finished database of the finish stage and then holds them to each other with
+database of the finish stage and then holds them to each other with
 scripts/check_views.py. A view is written again whenever the database, its
 parasitics, the constraints or flow/views.tcl change.
 
@@ -22,19 +52,21 @@ parasitics, the constraints or flow/views.tcl change.
    :widths: 30 70
 
    * - File
-     - Contents
+     - Contents and how it is made
    * - ``resampler.gds``
      - the routed layout with fill, streamed by KLayout from the finished
        database with the kit's cell layouts. The kit's ``fakeram7_256x32``
        has no layout, so the eight SRAMs are cell references only.
    * - ``resampler.lef``
-     - the abstract: the 178.2 x 118.8 um outline, the signal pins on their
-       edges, ``VDD`` and ``VSS`` on the M7 straps, and an obstruction over
-       the whole outline on every layer that the block uses
+     - the abstract, written by OpenROAD's ``write_abstract_lef``: the
+       outline, the 338 signal pins on their edges, ``VDD`` and ``VSS`` on
+       the M7 straps, and one obstruction over the whole outline on every
+       layer that the block uses
    * - ``resampler_SS.lib``, ``resampler_TT.lib``, ``resampler_FF.lib``
-     - timing models of the functional mode, one for each corner
+     - timing models of the functional mode, one for each corner, written
+       by ``write_timing_model``
    * - ``resampler.v``
-     - the final netlist, flat, with the scan chains, the lockup latches and
+     - the final netlist, flat, with the scan chains, the lockup latch and
        the eight SRAM instances. Fillers and tap cells are left out, because
        they hold no logic.
    * - ``resampler_pg.v``
@@ -65,22 +97,21 @@ parasitics, the constraints or flow/views.tcl change.
 Abstract
 ~~~~~~~~
 
-The abstract is written by OpenROAD's ``write_abstract_lef`` with
-``-bloat_occupied_layers``, so M1 to M7 are each covered by one obstruction
-the size of the outline rather than by the block's own shapes. The texture
-unit routes across the block on M8 and M9 only, reaches each signal pin from
-outside the edge on the pin's own layer, and connects its grid to the M7
-straps through V7.
+The abstract is written with ``-bloat_occupied_layers``, so M1 to M7 are
+each covered by one obstruction the size of the outline rather than by the
+block's own shapes. The texture unit routes across the block on M8 and M9
+only, reaches each signal pin from outside the edge on the pin's own layer,
+and connects its grid to the M7 straps through V7.
 
 Timing models
 ~~~~~~~~~~~~~
 
-Each model is written by ``write_timing_model`` in an OpenROAD session of its
-own. The session reads only that corner's cell libraries and the SRAM's, the
-finished database, ``resampler.spef`` and the functional constraints, and the
-clocks are propagated through the built trees. With several corners in one
-session the tool gives every model the slow corner's clock-to-output delays,
-which would make the FF model hide hold misses at the texture unit.
+Each model is written in an OpenROAD session of its own. The session reads
+only that corner's cell libraries and the SRAM's, the finished database,
+``resampler.spef`` and the functional constraints, and the clocks are
+propagated through the built trees. With several corners in one session the
+tool gives every model the slow corner's clock-to-output delays, which would
+make the FF model hide hold misses at the texture unit.
 
 Two settings of the constraints are changed for the models. The driving cell
 of the inputs is left out, because ``write_timing_model`` counts the clock
@@ -91,38 +122,36 @@ model's pins. The 5% derates, and the 10% on the SRAM, stay in the arcs. The
 port delays of the constraints do not enter the models.
 
 Every input that reaches a register has setup and hold arcs to ``clk`` or
-``hclk``, and every output that a register drives has a clock-to-output
-arc. ``rst_n`` has a setup arc only, since its hold is not checked. The
-inputs that the block never reads, ``scan_en`` and ``scan_mode`` (held at 0
-in the functional mode) and the result bits that are tied to zero have no
-arcs. ``clk`` and ``hclk`` carry the insertion delay of their trees as
-minimum and maximum clock tree path arcs, against which the texture unit
-balances its own tree. ``write_timing_model`` gives the area of the cells
-alone and writes the supplies as plain input pins, so flow/views.tcl then
-sets the area to the outline's (21,170 um2) and makes ``VDD`` and ``VSS``
-supply pins at the corner's voltage.
+``hclk`` (184 setup and 183 hold arcs to ``clk``, 22 of each to ``hclk``),
+and every output that a register drives has a clock-to-output arc. ``rst_n``
+has a setup arc only, since its hold is not checked. The inputs that the
+block never reads in the functional mode (``scan_en``, ``scan_mode``, the
+reserved request bits, ``htrans[0]`` and ``hwdata[31:1]``) and the result
+bits that are tied to zero have no arcs.
+``clk`` and ``hclk`` carry the insertion delay of their trees as minimum and
+maximum clock tree path arcs (section Clocks). ``write_timing_model`` gives
+the area of the cells alone and writes the supplies as plain input pins, so
+flow/views.tcl then sets the area to the outline's (21,170.2 um2) and makes
+``VDD`` and ``VSS`` supply pins at the corner's voltage.
 
-The models cover the ``func`` mode only. In ``shift`` mode the scan and
-clock ports are bound by the budgets of the shift constraints (2.5 ns each
-way at a 5 ns period), and the texture unit has no model of the block for
-that mode.
-
-Parasitics and constraints
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Parasitics
+~~~~~~~~~~
 
 ``resampler.spef`` is OpenROAD's extraction (``extract_parasitics``) with the
 kit's one rules file, ``rcx_patterns.rules``. The kit has no separate
 maximum and minimum RC, so the same parasitics stand for every corner.
 
-``resampler_func.sdc`` and ``resampler_shift.sdc`` are copies of
-constraints/func.sdc and constraints/shift.sdc, with which ``signoff`` times
-the block. Their port delays count from the mean clock arrival at the block's
-registers, which the sign-off command's helper (/opt/signoff/sdc.tcl, sourced
-by both files) finds in the block's netlist. They are therefore read with
-``resampler.v`` and ``resampler.spef``, in a timing run of the block alone or
-for the block's part of a flat run. A run on the Liberty models takes its
-clocks and port delays from the texture unit's own constraints, with the
-budgets given in section Port budgets.
+Constraints
+~~~~~~~~~~~
+
+``resampler_func.sdc`` and ``resampler_shift.sdc`` are copies of the files
+with which ``signoff`` times the block. Their port delays count from the
+mean clock arrival at the block's registers, which the sign-off command's
+helper, sourced by both files, finds in the block's netlist. They are
+therefore read with ``resampler.v`` and ``resampler.spef``, in a timing run
+of the block alone or for the block's part of a flat run. A run on the
+Liberty models takes its clocks and port delays from the texture unit's own
+constraints, with the budgets of section Port budgets.
 
 Checks
 ~~~~~~
@@ -142,78 +171,200 @@ scripts/check_views.py fails ``make views`` on any of these:
 - a GDS without ``resampler`` as its top structure, and constraint files
   that differ from those in constraints/
 
-Caveats
-~~~~~~~
+All 54 items passed on the views of the block.
 
-The views are written from the current finished database, which is not
-signed off, so the models carry its open setup and hold misses (*Lanczos-3
-texture resampler*, section Targets).
+Pins
+----
 
-The SRAM has one typical view (0.7 V, 25 C), which every model reads
-whatever its corner, with twice the derate of the cells. The SRAM's share of
-every model is an estimate.
+The signal pins lie on the die edge. The pins of each port are spread in
+bit order over its own stretch of edge, and neighbouring pins alternate
+between the two layers of the edge. A pin is 0.084 x 0.024 um on M4 and M5
+and 0.070 x 0.032 um on M6 and M7, and it reaches into the block from the
+edge. Positions are measured from the south-west corner of the die along
+the edge, as y on the west and east edges and as x on the south and north
+edges.
 
-The parasitics come from OpenROAD's extractor and the kit's rules, which have
-not been compared with another extractor.
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 8 20 22
 
-The abstract carries no antenna areas for its pins, so an antenna check at
-the texture unit does not see the port buffers behind them.
+   * - Edge
+     - Ports
+     - Pins
+     - Position (um)
+     - Layers
+   * - west
+     - ``fill_valid``, ``fill_ready``, ``fill_data``
+     - 130
+     - 52.9 to 116.4
+     - M4 and M6
+   * - west
+     - ``req_valid``, ``req_ready``, ``req_data``
+     - 66
+     - 12.4 to 48.3
+     - M4 and M6
+   * - east
+     - ``res_ready``, ``res_valid``, ``res_data``
+     - 34
+     - 44.8 to 73.9
+     - M4 and M6
+   * - south
+     - ``clk``
+     - 1
+     - 3.2
+     - M5
+   * - south
+     - ``hclk``
+     - 1
+     - 5.1
+     - M7
+   * - south
+     - ``rst_n``
+     - 1
+     - 7.2
+     - M5
+   * - south
+     - ``hresetn``
+     - 1
+     - 9.2
+     - M7
+   * - south
+     - ``hsel``, ``htrans``, ``hwrite``, ``hsize``, ``hready``,
+       ``haddr``, ``hwdata``, ``hrdata``, ``hreadyout``, ``hresp``, in
+       this order from the west
+     - 86
+     - 12.5 to 80.6
+     - M5 and M7
+   * - north
+     - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - 18
+     - 115.7 to 132.8
+     - M5 and M7
 
-Not checked: pin access and routing at the texture unit with the abstract,
-the models against a flat run of the block inside the texture unit, the GDS
-beyond its top structure, and the netlists beyond their ports. The netlists
-and the GDS are written from the same database that ``signoff`` judges for
-equivalence, DRC and LVS.
+The fill pins lie beside the fill registers at the west end of the SRAM
+row, and the request pins below them, next to the request front end. The
+result pins lie at mid height of the east edge, beside the result FIFO. Both
+clock pins are within 10 um of the corner, and the two resets lie between
+them and the AHB pins. The scan pins lie east of the SRAM row, which ends at
+x = 109.2 um. scripts/check_floorplan.py holds the finished block to these
+edges, layers, bit orders and places, and passed 60 of 60 items in the clean
+run.
 
 Clocks
 ------
 
-``clk`` (943 ps) and ``hclk`` (2.5 ns) enter at the south-west corner, within
-10 um of it, where the GPU's clock spine drops. They are asynchronous to each
-other. Inside the block each clock has an insertion delay of at most 350 ps
-and a skew of at most 80 ps, so that the texture unit can balance the block
-with its neighbouring units. The texture unit balances its own tree against
-the insertion delay that the Liberty model gives for each clock.
+``clk`` and ``hclk`` are asynchronous to each other. Each tree is built from
+an SLVT ``BUFx24`` root buffer beside its pin, with SLVT ``BUFx12`` buffers,
+and every inferred clock gate is split into copies beside its registers (287
+SLVT ``ICGx3`` gates in all). The SRAM clock pins hang from the ``clk``
+register tree through one ``BUFx12`` for each facing pair of macros. ``clk``
+has 7,343 sinks, the registers and the eight SRAM clock pins, and ``hclk`` has
+45.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 19 19 20
+
+   * - Clock
+     - Mean arrival at the registers, SS, TT, FF (ps)
+     - Model, SS (ps)
+     - Model, TT (ps)
+     - Model, FF (ps)
+   * - ``clk``
+     - 247.6, 194.8, 165.9
+     - 207.7 to 281.0
+     - 164.9 to 221.1
+     - 141.0 to 188.3
+   * - ``hclk``
+     - 84.9, 65.7, 55.3
+     - 66.9 to 73.7
+     - 53.3 to 58.9
+     - 46.0 to 50.9
+
+The mean arrival is the one that ``signoff`` measures from the clock pin,
+and the port budgets count from it. The model columns give the minimum and
+maximum clock tree path arcs of each model for the rising edge, on which
+every register and SRAM is clocked.
+
+The texture unit balances its tree at the block's clock pins, with the
+block's insertion taken from the models' clock tree path arcs. It must
+bring each clock to the block's pin earlier than to its own registers on
+the same interfaces by the block's mean arrival, so that both sides of each
+port are clocked together. A top that does so times the interfaces as the
+block was signed off. The insertion delay and skew inside the block are set
+by the block's own tree, which the texture unit does not change, and
+section Margins left to the texture unit gives them against their limits.
+Each clock pin drives one root buffer, 2.6 to 3.1 fF in the models.
 
 In shift mode both clocks must come from one tester source at 5 ns, because
-the scan chains pass between the two domains.
+a scan chain passes from the ``hclk`` flops to the ``clk`` flops.
 
 Port budgets
 ------------
 
 The texture unit owns the part of each cycle outside the block. The delays
-below are counted from the clock at the block's registers, are the same for
-inputs and outputs of an interface, and have a minimum of zero, so the block
-fixes its own hold at the pins.
+below count from the block's mean clock arrival, are the same for the inputs
+and the outputs of an interface, and have a minimum of zero, so the block
+fixes its own hold at the pins. The budget inside is the period less the
+outside delay and the 28 ps setup uncertainty. The last two columns give
+the slack that the worst port path of each interface has left beyond its
+budget, which is measured by the run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 44
+   :widths: 20 13 13 27 27
 
    * - Interface
-     - Outside the block
-     - Reason
+     - Outside
+     - Inside
+     - Setup slack at SS
+     - Hold slack at FF
    * - request (``req_``)
      - 377 ps
-     - the address unit is adjacent
+     - 538 ps
+     - 202.0 ps (``req_valid``)
+     - 11.6 ps (``req_data[9]``)
    * - fill (``fill_``)
      - 472 ps
-     - the L1 sits across the texture unit
+     - 443 ps
+     - 41.2 ps (``fill_valid``)
+     - 9.6 ps (``fill_data[95]``)
    * - result (``res_``)
      - 424 ps
-     -
+     - 491 ps
+     - 39.1 ps (``res_ready``)
+     - 6.7 ps (``res_ready``)
    * - AHB, with ``hresetn``
      - 1,250 ps
-     - half the ``hclk`` period
+     - 1,222 ps
+     - 766.2 ps (``hready``)
+     - 13.5 ps (``hresetn``)
    * - scan, functional mode
      - 472 ps
-     -
+     - 443 ps
+     - 73.3 ps (``scan_in[0]``)
+     - 11.3 ps (``scan_in[7]``)
+   * - every port, shift mode
+     - 2,500 ps
+     - 2,472 ps
+     - 1,987.7 ps (``req_valid``)
+     - 6.7 ps (``res_ready``)
 
-An input may reach the pin up to its delay after the clock edge. An output
-is valid at the pin at least its delay before the next edge, which leaves
-that delay to the texture unit. In shift mode every port has 2.5 ns each
-way. Every ``clk`` port of the block is registered, so the
-texture unit never sees a path through the block from one port to another.
+The request delay is the shortest because the address unit is adjacent,
+and the fill delay the longest because the L1 sits across the texture
+unit. An input may change up to its outside delay after the clock edge, and
+not before the edge. An output is valid at the pin at least its outside
+delay before the next edge. In every interface an input has the least
+slack, and the port named is the worst.
+
+Every output that switches is driven by a register through a port buffer, and
+no path runs from an input port to an output port. Most inputs go straight to
+a register beside the pin. ``req_valid``, ``fill_valid`` and ``res_ready``
+pass through the arbiter's and the result FIFO's logic first, which is why the
+fill and result interfaces have the least setup slack. ``rst_n`` is bounded to
+943 ps from the pin to the first stage of its synchroniser and has no hold
+check.
+
 The block's constraints time it with a ``BUFx2_ASAP7_75t_R`` driving each
 input and a load of 5 fF on each output. The timing models leave the driver
 out, and their tables cover the load.
@@ -221,35 +372,145 @@ out, and their tables cover the load.
 Resets
 ------
 
-``rst_n`` is asynchronous and can be asserted and released at any time, as
-long as ``clk`` runs. The block synchronises it. It resets the main domain
-alone, so samples in flight and queued results are discarded and their tags
-never return. The address unit must drop its outstanding tags on the same
-reset.
+The two resets are independent. Either can be asserted alone, in any state
+of the other domain and in mid-traffic, and the clock of a domain must run
+while its reset is low, because every register resets synchronously.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 30 28
+
+   * - Reset
+     - At the pin
+     - Clears
+     - The texture unit must
+   * - ``rst_n``
+     - asynchronous, synchronised on ``clk`` by three flops for both
+       assertion and release
+     - samples in flight, the result FIFO, the fill beat counter, tile
+       valid, the fill grant, the request slot and credits, SAMPLES and
+       STALLS
+     - drop the outstanding tags in the address unit, and restart the L1's
+       tile at beat 0
+   * - ``hresetn``
+     - synchronous to ``hclk``, timed as an AHB input
+     - CTRL.enable, the snapshot request and the other AHB registers
+     - set CTRL.enable again by software, and let the L1 continue a paused
+       tile
+
+Counting the ``clk`` edges from the first that samples ``rst_n`` low as edge
+1, ``req_ready``, ``fill_ready`` and ``res_valid`` are low after edge 3 and
+the logic is in reset from edge 4. Counting again from the first edge that
+samples ``rst_n`` high, the logic runs from edge 4, the handshake registers
+reopen at edge 5, and no transfer completes before edge 6 (*Resampler
+interface*, section Resets). A low pulse that no edge samples has no effect,
+so the texture unit should hold ``rst_n`` low for at least two ``clk``
+periods. ``hresetn`` takes effect at the first ``hclk`` edge that samples it
+low, when ``hreadyout`` goes high with an OKAY response and no transfer is
+taken, and an address phase at the first edge that samples it high is taken
+normally.
 
 The texture L1's fill sequencer must restart its tile at beat 0 whenever
 ``rst_n`` resets the block. The fill port carries no tile marker, so a
 sequencer that continued a tile would shift every later tile without any
-error. STATUS shows the block's beat counter for a check by software.
+error. STATUS shows the block's beat counter for a check by software. A fill
+paused by a clear of CTRL.enable, by a write or by ``hresetn``, continues
+from its beat once the enable is set again, so the L1 then continues its
+tile rather than restart it.
 
-``hresetn`` is synchronous to ``hclk`` and is timed as an AHB input. The
-block takes a transfer in the first cycle after it ends. It clears
-CTRL.enable, so the block stops taking requests and fill beats and drains,
-and software must set the enable again. A fill paused in this way continues
-from its beat, so the L1 must then continue its tile rather than restart it.
+At power-up the resets can be released in either order. With both clocks
+running and both resets low, the texture unit releases the resets,
+software sets CTRL.enable, and the L1 sends a whole tile from beat 0. The
+block takes beats from edge 6 after ``rst_n`` is released, once it is
+enabled, and takes requests once beat 511 has been taken.
 
-Supply
-------
+Supply and static drop
+----------------------
 
-The supply pins (``VDD`` and ``VSS``) are the M7 straps of the block's
-grid, which the texture unit's grid above connects to. Nothing else of the block lies above M7, so
-M8 and M9 are free over the block. The block keeps its static drop within 3%
-of the supply on each rail with 2 mW assumed for each SRAM. The drop in the
-texture unit's grid adds to this, so the texture unit's own share must be
-budgeted on top of it.
+The supply pins are the M7 straps of the block's grid. ``VDD`` and ``VSS``
+each have 16 straps, 0.544 um wide at a pitch of 10.8 um, which run north
+from y = 2.15 um to 116.65 um. The first ``VSS`` strap starts at
+x = 3.888 um and the first ``VDD`` strap at x = 4.560 um. Below them the
+grid has M1 and M2 followpins along the cell rows and M5 and M6 straps at a
+pitch of 5.4 um, and M5 straps at 2.16 um cross the SRAMs' M4 supply bars.
+The texture unit's grid connects to the M7 straps from M8 through V7.
+Nothing of the block lies above M7, so M8 and M9 are free over it.
 
-Scan
-----
+``signoff`` computes the static drop at TT (0.7 V) at the power of the
+testbench's workload (section Power), with each net fed at its 16 M7
+straps as ideal sources. The block's limit is 3% of the supply on each rail,
+21 mV.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 16 13 16 46
+
+   * - Rail
+     - Worst drop
+     - Of 0.7 V
+     - Worst point (um)
+     - Part of the block
+   * - ``VDD``
+     - 5.16 mV
+     - 0.74%
+     - 74.57, 114.21
+     - the channel of the third SRAM pair (banks 2 and 6), in its top cell
+       row beside the pair's clock buffer
+   * - ``VSS``
+     - 5.45 mV
+     - 0.78%
+     - 111.78, 82.08
+     - the west end of a cell row that starts at the east keep-out of the
+       SRAM row, among the window register file
+
+Both figures are estimates, because they rest on the SRAMs' assumed power.
+The average drop is 0.71 mV on ``VDD`` and 0.70 mV on ``VSS``. Both worst
+points lie where the SRAM row cuts the cell rows short. The drop of the
+texture unit's grid, from its bumps to the block's M7 straps, adds to the
+block's own, so the texture unit's budget must hold the sum of the two.
+
+Power
+-----
+
+``signoff`` computes the power at TT in the functional mode from the
+activity of the testbench's sustained workload (``test=workload``,
+11.25 us) on the final netlist with the extracted parasitics. The activity
+annotates 100% of the 197,926 pins, against the 95% that the check asks
+for. Glitches are not counted, since the simulation has no cell delays.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 32
+
+   * - Group
+     - Power (mW)
+     - Basis
+   * - clock trees and clock gates
+     - 7.22
+     - measured by the run
+   * - sequential cells
+     - 5.34
+     - measured by the run
+   * - combinational cells
+     - 8.39
+     - measured by the run
+   * - SRAMs, from their Liberty view at the workload's activity
+     - 23.91
+     - estimate
+   * - SRAMs, 2 mW for each added by the sign-off configuration
+     - 16.00
+     - estimate
+   * - total
+     - 60.86
+     - estimate
+
+Of the 44.86 mW that the Liberty views give (all but the 16 mW added for
+the SRAMs), 36.55 mW is internal, 7.12 mW switching and 1.19 mW leakage
+power. The workload takes 684.8 nJ. At this workload the block draws about
+87 mA from 0.7 V, and eight units draw about 487 mW, both estimates.
+
+Scan and test mode
+------------------
 
 .. list-table::
    :header-rows: 1
@@ -266,12 +527,185 @@ Scan
    * - ``scan_out[7:0]``
      - outputs of the eight chains
 
-The eight chains are balanced, stitched by location after placement and
-ordered again along the leaves of the clock trees once those are built. A
-``DLLx1`` lockup latch sits at every crossing between the ``clk`` and
-``hclk`` flops of a chain, so no lockup is needed outside the block. The
-scan chain report written by the flow lists every chain in shift order, with
-its lockup latches, for the test program. In functional operation
-``scan_en`` and ``scan_mode`` must be tied low, and ``scan_out`` must be
-left unused, because it follows the last flop of its chain and is not
-defined by the reset.
+The 7,372 scan flops form eight chains of 921 or 922 flops. Chain 0 starts
+with the 45 ``hclk`` flops and passes to the ``clk`` flops through the
+block's one ``DLLx1`` lockup latch, clocked by ``hclk``, so no lockup is
+needed outside the block. The chains are stitched by location after
+placement and ordered again leaf by leaf on the clock trees once those are
+built. The scan flop (``SDFHx1``) passes its inverted output, so every flop
+of a chain inverts the shifted value. The clock tree stage writes the chain
+report (scan_chains.txt beside its database), which gives each chain in
+shift order with the clock of each flop, its lockup latch and its number of
+inversions, for the test program. ``make views`` does not copy it.
+
+In shift mode (``scan_en`` = 1, ``scan_mode`` = 1) every clock gate is open,
+the internal resets are held inactive, both clocks run at 5 ns from one
+tester source, and every port has 2.5 ns each way. The shift simulation
+through all eight chains of the finished block passed in the clean run. In
+functional operation ``scan_en`` and ``scan_mode`` must be tied low, and
+``scan_out`` must be left unused, because it follows the last flop of its
+chain and is not defined by the reset.
+
+Throughput and latency
+----------------------
+
+At ``LANES`` = 6 a request is taken every 36 / ``LANES`` = 6 cycles between
+tile fills, and the testbench's workload measured 6.0 cycles a sample in the
+clean run, which meets the goal of 6.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - One unit
+     - Eight units
+   * - samples a second at 943 ps
+     - 177 M
+     - 1.41 G
+   * - share of 4K120 in 4:2:0
+     - 11.8%
+     - 94.7%
+
+A 4K frame (3840 x 2160) in 4:2:0 has 1.5 samples a pixel, so 120 frames a
+second need 1.49 G samples a second. Eight units at ``LANES`` = 6 are
+therefore 5% short of that rate before any fill time (*Resampler
+specification*, section Throughput). A tile fill takes 512 cycles at one
+beat a cycle, plus at most 14 cycles of waiting for the gathers already
+issued, and no request is taken during it. The latency is given with the
+other margins below.
+
+Margins left to the texture unit
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 20 28 20
+
+   * - Quantity
+     - Limit or cost
+     - Block
+     - Left
+   * - setup, register to register, SS
+     - 0
+     - +13.0 ps
+     - 13.0 ps
+   * - hold, register to register, FF
+     - 4 to 6 ps (flat timing)
+     - +9.6 ps
+     - 3.6 ps
+   * - hold, SRAM write data, FF
+     - 4 to 6 ps (flat timing)
+     - +9.5 ps (estimate)
+     - 3.5 ps (estimate)
+   * - hold, ``res_ready`` port path, FF
+     - minimum input delay 0
+     - +6.7 ps
+     - 6.7 ps of early change
+   * - ``clk`` skew
+     - 80 ps
+     - 71.7 ps
+     - 8.3 ps
+   * - ``hclk`` skew
+     - 80 ps
+     - 5.0 ps
+     - 75.0 ps
+   * - ``clk`` insertion
+     - 350 ps
+     - 311.0 ps
+     - 39.0 ps
+   * - ``hclk`` insertion
+     - 350 ps
+     - 93.7 ps
+     - 256.3 ps
+   * - latency
+     - 32 cycles
+     - 31 cycles
+     - 1 cycle
+   * - ``clk`` port registers against the mean, SS
+     - 47.2 ps
+     - 11.8 ps
+     - 35.4 ps
+   * - ``hclk`` port registers against the mean, SS
+     - 125 ps
+     - 2.7 ps
+     - 122.3 ps
+
+Setup. The worst path at SS runs inside the weight generator, from
+``u_weights/scaled_sum[0][11]_reg`` to ``u_weights/weight_x[40]_reg``, and
+touches no port. The worst port paths are given in section Port budgets.
+
+Hold. Flat timing of an ASAP7 block inside its top has been seen to read
+hold inside the block 4 to 6 ps worse than the block timed alone (the
+sign-off command's notes on closing), so the block must keep at least 6 ps
+of its own. The worst register-to-register path at FF,
+``u_front_end.window[7][21]_reg`` to ``u_front_end.window[8][21]_reg``, has
++9.6 ps, which leaves 9.6 - 6 = 3.6 ps. The worst SRAM input,
+``fill_texels[13]_reg`` to the write data of bank 0, has +9.5 ps and leaves
+3.5 ps, both estimates on the SRAM's typical view. The block's worst hold of
++6.7 ps is on ``res_ready`` into the result FIFO's head pointer, a port path
+timed with a minimum input delay of zero from the mean clock arrival. At
+the texture unit its hold depends on the texture unit's own minimum delay
+rather than on the block, and ``res_ready`` may change at most 6.7 ps before
+the block's mean clock arrival at FF. The other interfaces allow 9.6 to
+13.5 ps (section Port budgets).
+
+Skew and insertion. flow/clock_report.tcl measures both on the finished
+block as the latest and earliest rising arrival at SS, derates included,
+over the registers and SRAM clock pins, with the clock gates aside. On
+``clk`` the latest sink is a window register file entry at 311.0 ps and the
+earliest the clock pin of the SRAM of bank 3 at 239.3 ps, which is a skew of
+311.0 - 239.3 = 71.7 ps. On ``hclk`` they are 93.7 ps and 88.8 ps. The
+texture unit's tree does not change either figure, so what is left is what a
+later change to the block's tree may use. The insertion limit bounds how far
+ahead of its own registers the texture unit must clock the block.
+
+Latency. The testbench's workload measured 31 cycles from a request
+handshake to its ``res_valid`` against the limit of 32, so the weight
+generator cannot take another pipeline stage at ``LANES`` = 6.
+
+Port registers. ``signoff`` holds every register on a port path within 5%
+of the period of the mean arrival at every corner, 47.2 ps on ``clk`` and
+125 ps on ``hclk`` (the 30 ps floor does not bind at either period). The
+worst ``clk`` port register is ``u_front_end.request_v[12]_reg`` at
+259.4 ps against a mean of 247.6 ps at SS, 11.8 ps away (9.1 ps at TT and
+7.8 ps at FF). The port budgets count from the mean, and each port
+register's offset is already in the slack of section Port budgets, so the
+texture unit needs no allowance for it beyond balancing the mean.
+
+Caveats
+-------
+
+The SRAM has one typical view (0.7 V, 25 C), which every corner reads with
+twice the derate of the cells, 10% early and late. Every path that starts or
+ends at an SRAM is therefore an estimate at SS and FF, as is the SRAMs' share
+of every model. The worst such paths have +633.9 ps of setup on the read
+data and +384.5 ps on the address at SS, and +118.5 ps of hold on the read
+data at SS. The hold of the write data is given with the margins.
+
+The power and the static drop rest on the SRAMs' power, which is their
+Liberty view's at the workload's activity plus 2 mW for each macro that the
+sign-off configuration adds. The SRAMs make up 39.9 mW of the 60.9 mW.
+
+The parasitics come from OpenROAD's extractor with the kit's one set of RC
+rules, so every corner reads the same wire capacitance (40.3 pF). They have
+not been compared with another extractor.
+
+The kit's technology, cell and SRAM LEFs carry no antenna rules or pin
+areas. ``signoff``'s antenna check had nothing to judge, and the abstract
+carries no antenna areas for its pins, so an antenna check at the texture
+unit does not see the block's pins. Every switching input meets a buffer
+first (``signoff``'s port buffer check).
+
+The models cover the ``func`` mode only. In ``shift`` mode the ports are
+bound by the budgets of the shift constraints, and the texture unit has no
+model of the block for that mode. Capture (``scan_en`` = 0 with
+``scan_mode`` = 1 and both clocks from the tester) is not a mode of the
+constraints and is not timed.
+
+Not checked: the views at a texture-unit top (pin access, routing and flat
+timing), test patterns, the GDS beyond its top structure and the netlists
+beyond their ports. The DRC deck of ``signoff`` runs on 44 of the die's 216
+windows in each draw, and four draws have passed on this layout. The netlists
+and the GDS are written from the same database that ``signoff`` judges for
+equivalence, DRC and LVS.

@@ -334,7 +334,7 @@ with a margin of 1.9 for tile fills and stalls. At ``LANES`` = 6, the
 setting of the block, eight units give 1.41 G samples a second, which is 5%
 short of that rate before any fill time. The specification's goal is one
 sample every 36 / ``LANES`` cycles, at most 6.0 cycles per sample at
-``LANES`` = 6, which the workload meets at 6.0.
+``LANES`` = 6, which the testbench's workload measures at 6.0.
 
 A tile fill takes 512 cycles at one beat a cycle, plus at most 14 cycles of
 waiting for issued gathers.
@@ -425,11 +425,15 @@ Register-to-register paths inside the block have 943 - 28 = 915 ps less the
 and the column selection with the wire of the read ports), the multipliers of
 the lanes and the multiplies of the weight generator. The SRAM read data is registered in
 the channel beside each macro, so the macro's clock-to-output delay (218 ps
-typical, 10% derate) is followed by little logic.
+typical, 10% derate) is followed by little logic. The SRAM has only that
+typical view (0.7 V, 25 C), so every slack of a path that starts or ends at
+an SRAM is an estimate at SS and FF.
 
-Each interface keeps the delay that the texture unit gives it, and every
-``clk`` port is registered at the pin, so no path runs from an input port to
-an output port. The budget inside the block is the period less the outside
+Each interface keeps the delay that the texture unit gives it. Every
+``clk`` output comes from a register, and most inputs go straight to one
+(``req_valid``, ``fill_valid`` and ``res_ready`` pass through the arbiter's
+and the result FIFO's logic first), so no path runs from an input port to an
+output port. The budget inside the block is the period less the outside
 delay and the setup uncertainty.
 
 .. list-table::
@@ -645,8 +649,12 @@ M7 straps that carry the block's supply pins for the texture unit's grid
 above. The M5 straps cross the SRAMs' M4 supply pins and connect them. The
 static drop is at most 3% of the supply on each rail, with 2 mW assumed for
 each SRAM (16 mW for the eight) and the logic's power taken from the
-sustained workload of the testbench. The 3% is the block's share, because the
-drop in the texture unit's grid adds to it.
+sustained workload of the testbench. The sign-off configuration adds the
+2 mW to each SRAM on top of the power that its Liberty view gives at the
+workload's activity, so the block's power and static drop are both
+estimates. The 3% is the block's share, because the drop in the texture
+unit's grid adds to it. *Integration notes*, section Supply and static drop,
+gives the drop of the routed block.
 
 Design for test
 ---------------

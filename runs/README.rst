@@ -50,12 +50,19 @@ and failed equivalence. The eco rows give the
 flow's own extraction of the routed block, before and after the repair stage. The route row of a run gives the
 figures after repair on global route.
 
+Setup and hold on paths that start or end at an SRAM rest on the macro's one typical view (0.7 V, 25 C, read at every
+corner with twice the derate) and are estimates. The hold figure of the first finish row (scan enable buffered, -1.5
+ps) is such a path, at the write data of two SRAMs.
+
 The first clock tree run stopped after hold repair, before its report, so its figures are those of the repair log.
 Its area was not reported. The first routed run stopped in its antenna check after a clean detailed route, so its
 figures are those after repair on global route. The finish row uses the flow's own extraction.
 
-runs/signoff.csv holds the main figures of the clean-checkout sign-off run at commit 34136e1, written by
-``signoff run signoff/resampler.toml --record``. Every later sign-off run holds its figures to them within 2%.
+runs/signoff.csv holds the main figures of the run with the chains ordered on the tree, written from the working
+build at commit 1d4e0b5 by ``signoff run signoff/resampler.toml --record``. The clean-checkout run at commit 130ff13
+gave the same figures. Every later sign-off run holds its figures to them within 2%. The power figure rests on the
+SRAMs' assumed power and is an estimate, and the setup and hold figures are on paths that touch no SRAM, so they are
+measured by the run.
 
 Records
 -------
@@ -73,7 +80,8 @@ Records
 - views.rst: the hand-off views of the clean run and their check.
 - mutants.rst: coverage and the mutant draws, with the tests that now catch the survivors and why the rest change
   no specified output.
-- timing-paths.rst: the long paths that remain after global routing, with their causes and planned fixes.
+- timing-paths.rst: the long paths that remained after global routing on the frozen RTL, with their causes and the
+  fixes planned then.
 - clock-gate-split.rst: the cause of the main clock's insertion and skew misses, clock gates split beside their
   registers, which brought the tree to 363.8 ps and 47.6 ps at the clock tree stage, and SLVT clock cells in the
   flow (320.1 ps and 53.3 ps).

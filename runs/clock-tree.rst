@@ -5,7 +5,9 @@ The clock tree stage (``make cts``, flow/cts.tcl) builds both trees from a BUFx2
 pins at the south-west corner, with BUFx12, BUFx8 and BUFx4 buffers and clock wires estimated on M5. The SRAM
 clock pins are taken off the net before the tree is built and joined to it afterwards. Setup is then repaired,
 and hold with a 10 ps margin at the fast corner. These runs set how the scan enable is held during repair, which
-cells repair hold, and where the SRAMs join the tree.
+cells repair hold, and where the SRAMs join the tree. They describe the tree before the clock gates were split, when
+it missed its limits. The run records *Clock gates split beside their registers* and *Closing setup on the routed
+block* give the tree that followed.
 
 Scan enable during repair
 -------------------------
@@ -25,8 +27,8 @@ Hold cells
 
 With the platform's list of barred cells, which holds back the HB delay cells, hold repair inserted 7,391 buffers
 (4.2% of the area) at LANES = 12. The delay cells HB1xp67 to HB4xp67 are now freed for hold repair only, and the
-same design took 3,404 (2.8%). The worst hold endpoints are SRAM inputs, whose 50 ps hold check needs several
-cells each, and scan inputs stitched from a neighbouring flop.
+same design took 3,404 (2.8%). The worst hold endpoints are SRAM inputs, whose 50 ps hold check (from the
+SRAM's one typical view, so an estimate) needs several cells each, and scan inputs stitched from a neighbouring flop.
 
 SRAM clock pins
 ---------------

@@ -4,7 +4,8 @@ Routing and finish
 The routing stage (``make route``, flow/route.tcl) routes globally, repairs setup and hold on the routed wire
 estimates, repairs antennas and routes in detail. The finish stage (``make finish``, flow/finish.tcl and
 flow/gds.py) fills the rows, checks antennas and the grid, extracts parasitics for both corners and streams the
-GDS with KLayout and the platform's layer map. These are the first two routed runs, at LANES = 6.
+GDS with KLayout and the platform's layer map. These are the first two routed runs, at LANES = 6, on the frozen
+RTL and before the clock gates were split, and they describe the block as it was then.
 
 Scan enable net
 ---------------
@@ -53,7 +54,7 @@ the platform's rules. The worst path overall, from scan_in[0] to the scan input 
 functional-mode artefact described in clock-tree.rst. On the main clock group the routed block meets setup by
 1.2 ps. Hold misses by 1.5 ps at the fast corner on write data inputs of two SRAMs
 (u_datapath.u_tile_buffer.g_bank[2] and g_bank[6], wd_in[30]), where the repair margin of 10 ps did not survive
-routing.
+routing. That figure rests on the SRAM's one typical view and is an estimate.
 
 The clock tree, measured on the extracted block, has an insertion delay of 420.5 ps on clk against 350 and a
 skew of 103.7 ps against 80. hclk has 107.8 ps and 3.8 ps.

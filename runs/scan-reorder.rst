@@ -79,26 +79,29 @@ extracted, before repair   +13.0         0.0         9.5        0         11,250
 
 Detailed routing took 53 minutes at eight threads (20.3 GB at its peak) and ended with no marker, and the repair
 stage on the routed block had nothing to swap. ``signoff`` gave setup +13.0 ps and hold +6.7 ps, with
-equivalence, the rtl check and all 22 gate-level runs passing, and 27 checks passed in all. The throughput goal
-was open as before, and ``record`` failed on cell area (8,341.1 um2, recorded 8,636.7) and wire length
-(252,460 um, recorded 243,060), the two figures that the new order moves on purpose. The figures were then
+equivalence, the rtl check and all 22 gate-level runs passing, and 27 checks passed in all. Neither worst path
+touches an SRAM, so both slacks are measured by the run. The throughput goal, then locked at 3.0, was open as
+before, and ``record`` failed on cell area (8,341.1 um2, recorded 8,636.7) and wire length (252,460 um, recorded
+243,060), the two figures that the new order moves on purpose. The figures were then
 recorded again (``signoff run --record``), and runs/signoff-runs.rst gives the run from a clean clone that
 followed. Every own check passed: scan shift through all eight chains of the finished block, the four-state
 check on the synthesised and the finished netlist, floorplan and chains (60 of 60), and the SLVT share.
 
 Against the clean run, on the finished block (scripts/check_vt.py, flow/clock_report.tcl):
 
-=========================  ================  ================
-Figure                     clean run         new order
-=========================  ================  ================
-cells, taps and fill aside 59,527            56,630
-delay cells (HB4xp67)      4,159             1,250
-of them at a scan input    about 3,500       509
-SLVT share                 4.5%              4.7%
-clk insertion, skew        311.1, 71.1 ps    311.0, 71.7 ps
-hclk insertion, skew       92.2, 3.2 ps      93.7, 5.0 ps
-power at the workload      60.9 mW           60.9 mW
-=========================  ================  ================
+=========================== ================  ================
+Figure                      clean run         new order
+=========================== ================  ================
+cells, taps and fill aside  59,527            56,630
+delay cells (HB4xp67)       4,159             1,250
+of them at a scan input     about 3,500       509
+SLVT share                  4.5%              4.7%
+clk insertion, skew         311.1, 71.1 ps    311.0, 71.7 ps
+hclk insertion, skew        92.2, 3.2 ps      93.7, 5.0 ps
+power at the workload       60.9 mW           60.9 mW
+=========================== ================  ================
+
+The power rests on the SRAMs' assumed power and is an estimate.
 
 Not done: the leaves are taken in curve order by their centres, and the chain enters each leaf at the start of
 its own curve order, so the links between leaves are longer than they need be (the shift links' wire went from

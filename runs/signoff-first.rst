@@ -35,5 +35,8 @@ the synthesised netlist passed. The synthesis script now maps the arrays to flop
 is the snapshot request entering its synchroniser, which the functional constraints bound by set_max_delay with
 no hold check, so no hold repair saw it; the flow now repairs hold under the shift constraints as well. Slew
 repair with a margin after global route and a buffer on every port that the scan stitch connects were added for
-the other two electrical misses. These changes are in the flow after this run and have not yet been run through
-to a new layout. Each miss stands in signoff/pending with its figure.
+the other two electrical misses. These changes went into the flow after this run, and each miss stood in
+signoff/pending with its figure until a new layout was judged. The second routed block was the first with them (run
+record *Sign-off of the routed block*). The power and the static IR drop of this run rest on the SRAMs' assumed
+power and are estimates, and so is the hold miss at the SRAM write data, which rests on the SRAM's one typical
+view.

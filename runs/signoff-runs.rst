@@ -76,8 +76,9 @@ The DRC, routing and LVS misses of the first clean run came from the repair stag
 its own session and then wrote that database without the router's patches (closure.rst). The DRC deck ran on 44
 of the die's 216 windows, and most routing markers were M2 minimum area (15,600). The second run
 extracted in a separate session. Its figures were 50,234 synthesised cells, 8,636.7 um2 of standard cell area
-on a 19,906 um2 core, 243,060 um of wire and 60.9 mW at the bench's workload. The project's own checks
-(scan shift, four-state simulation, floorplan, clock tree and SLVT share) passed in both runs.
+on a 19,906 um2 core, 243,060 um of wire and 60.9 mW at the bench's workload, an estimate that rests on the SRAMs'
+assumed power. The project's own checks (scan shift, four-state simulation, floorplan, clock tree and SLVT share)
+passed in both runs.
 
 The two items left open in the second run were the throughput goal (6.0 cycles a sample against a locked 3.0,
 the 12-lane figure) and the record, since runs/signoff.csv had no row yet.
@@ -98,14 +99,19 @@ Clean runs with the chains ordered on the tree
 With the scan chains ordered on the clock tree (scan-reorder.rst), ``make signoff`` was run from a fresh clone at
 commit 130ff13 with an empty build folder and an empty HOME. It took 98 minutes, sharing the machine with other
 runs, and gave the same stage figures and the same sign-off figures as the working build's run: setup +13.0 ps,
-hold +6.7 ps, 8,341.1 um2 of cells, 252,455 um of wire and 60.9 mW. Its verdict was SIGNOFF FAIL with 27 checks
-passed, since runs/signoff.csv still held the figures of the earlier clean run and ``record`` failed on cell area
-and wire length; every own check passed. The figures were then recorded from the working build (commit
-1d4e0b5), the clone was brought to that commit, which changed only files under runs/, and ``make signoff`` was
-run in it once more. It rebuilt nothing and gave SIGNOFF OPEN with 28 checks passed, the record
+hold +6.7 ps, 8,341.1 um2 of cells, 252,455 um of wire and 60.9 mW. Neither worst path touches an SRAM, so both
+slacks are measured by the run, while the power rests on the SRAMs' assumed power and is an estimate. Its verdict
+was SIGNOFF FAIL with 27 checks passed, since runs/signoff.csv still held the figures of the earlier clean run and
+``record`` failed on cell area and wire length; every own check passed. The figures were then recorded from the
+working build (commit 1d4e0b5), the clone was brought to that commit, which changed only files under runs/, and
+``make signoff`` was run in it once more. It rebuilt nothing and gave SIGNOFF OPEN with 28 checks passed, the record
 among them, and the throughput goal as the one open item; every own check passed again.
 
 The DRC deck samples 44 of the die's 216 windows in each draw. On the working build's finished block, three more
 draws (``signoff run signoff/resampler.toml --only drc --seed N`` for N of 1 to 3) passed as well, each with 44
 windows and 15,462 to 16,731 markers in the rules that stock blocks also break, which ``signoff`` does not judge.
 How far the four draws overlap was not counted.
+
+The throughput goal that these runs left open was locked at 3.0 cycles a sample at the time, the 12-lane figure. It
+has since been locked at 6.0, one sample every 36/LANES cycles at LANES = 6, and signoff/pending is empty, so the
+6.0 cycles a sample that every one of these runs measured meets it.

@@ -58,3 +58,9 @@ weight generator multiplies          -8 ps     The reciprocal, series and square
 
 Hold at FF was +3.3 ps after repair. What this run did not reach: detailed routing, extraction and sign-off
 timing, which are the next stages of the same run.
+
+These are the paths of the frozen RTL, and the fixes are those planned at the time. The centre tap's residual was
+later changed in the RTL in another form (commit 6ea5d41, run record *Closing setup on the routed block*), and the
+chains still start with the fabric clock's flops. In the sign-off of the working build at commit 6c62962 (run
+record *Scan chains ordered on the clock tree*), the scan input path had +73.3 ps at SS and the worst path of the
+block +13.0 ps, in the weight generator.
