@@ -146,8 +146,8 @@ Constraints
 
 ``resampler_func.sdc`` and ``resampler_shift.sdc`` are copies of the files
 with which ``signoff`` times the block. Their port delays count from the
-mean clock arrival at the block's registers, which the sign-off command's
-helper, sourced by both files, finds in the block's netlist. They are
+mean clock arrival at the block's registers, which a Tcl procedure of the
+sign-off command, sourced by both files, finds in the block's netlist. They are
 therefore read with ``resampler.v`` and ``resampler.spef``, in a timing run
 of the block alone or for the block's part of a flat run. A run on the
 Liberty models takes its clocks and port delays from the texture unit's own
