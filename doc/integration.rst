@@ -275,3 +275,80 @@ its lockup latches, for the test program. In functional operation
 ``scan_en`` and ``scan_mode`` must be tied low, and ``scan_out`` must be
 left unused, because it follows the last flop of its chain and is not
 defined by the reset.
+
+Hand-off constraints
+--------------------
+
+``make views`` writes the constraints of each mode at each corner for use
+outside this project's sign-off setup: ``resampler_func_SS.sdc``,
+``resampler_func_TT.sdc``, ``resampler_func_FF.sdc`` and the same three of
+``shift``. They read with nothing but themselves, propagate both clocks
+through the block's trees and give every port delay as a number in ps.
+
+The budgets of section Port budgets count from the mean clock arrival at
+the block's registers, which differs between corners. Each number is the
+budget plus, for an input, or minus, for an output, the arrival at the
+register nearest that mean, the late arrival for ``-max`` and the early
+arrival for ``-min``. That is how OpenSTA applies the ``-reference_pin`` of
+constraints/ when ``signoff`` times the block, so the hand-off files give the
+same slacks. The head of each file names the register and both arrivals. The
+files must be read with the netlist and parasitics of the same views,
+because a new layout moves the mean.
+
+``make views`` times both sets of constraints in ``sta`` on ``resampler.v``
+and ``resampler.spef`` at SS and at FF, one corner and one set a session,
+and fails unless every endpoint of a path from or to a port, the worst setup
+and hold slack and the list of failing endpoints agree. The tolerance is
+0.1 ps, for the numbers' rounding to 0.01 ps, plus the difference between
+the reference registers' arrivals in the two sessions. ``sta`` has no
+database, so the helper counts the SRAMs' clock pins into the mean there and
+can pick another register than ``signoff`` does (0.9 ps apart at most in the
+run of *Hand-off views*, section Standalone constraints and models against
+the layout, which gives the figures).
+
+Timing models against the layout
+--------------------------------
+
+``make views`` times each model, in a wrapper of the block's ports, and the
+netlist with ``resampler.spef`` under the same plain constraints
+(scripts/model_ports.sdc: the functional clocks, zero port delays, 5 fF on
+each output, no driver, no uncertainty and no derates), one corner a
+session. It fails when a port's setup or hold slack, a clock-to-output or an
+insertion delay of ``clk`` or ``hclk`` differs by more than its tolerance.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Arc
+     - Tolerance
+     - Derivation
+   * - setup and hold of each input
+     - 0.1 ps
+     - single numbers in the model, written to 0.00001 ps from the same
+       timing, with no table to interpolate
+   * - clock insertion, earliest and latest, both edges
+     - 0.1 ps
+     - as above
+   * - clock-to-output of each output (late)
+     - the pin wire's delay and 0.1 ps
+     - the model's table adds the load to the output buffer alone and keeps
+       the wire from the buffer to the pin at its unloaded delay, so it
+       misses at most that wire's delay at the load, which the netlist
+       session measures for each output (up to 15 ps on ``hreadyout`` and
+       ``hresp``, at most 3.9 ps elsewhere). Interpolation between the load
+       points 2.88 and 5.76 fF adds under 0.05 ps.
+
+The models are written without the output load of the constraints, because
+``write_timing_model`` otherwise keeps that load in every clock-to-output
+delay and adds the texture unit's load on top (13 to 16 ps too slow at SS).
+
+Two properties of ``write_timing_model`` remain and are the texture unit's
+to cover. The models carry no derates: the tool sets them aside while it
+times the block, so the models hold the block's nominal timing at each
+corner, and the sign-off derates take 4 to 30 ps more of a port's slack than
+a model shows. And a model has one clock-to-output delay, the late one, so a
+hold check at a register that captures a block output sees more delay than
+the block gives, at SS 9 to 23 ps more on the ``clk`` outputs and up to
+220 ps on ``hrdata``. Hold on the block's outputs must therefore be timed flat,
+or with that margin, at the texture unit.

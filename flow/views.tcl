@@ -41,6 +41,74 @@ foreach lib [concat $::env(CORNER_LIBS) $::env(SRAM_LIB)] {
 read_db $::env(IN_DB)
 set block [ord::get_db_block]
 
+# hand-off constraints of one mode
+# The project's constraints count each port delay from the register nearest the mean clock arrival, through the
+# sign-off helper's -reference_pin. OpenSTA adds that register's late arrival to -max delays and its early arrival
+# to -min delays, for inputs and outputs alike, with no pessimism removal, so the hand-off copy gets exactly those
+# sums as plain numbers and reads with nothing but itself.
+if {[info exists ::env(MODE_SDC)]} {
+  read_liberty $::env(DRIVER_LIB)
+  read_spef $::env(SPEF)
+  set ::clock_tree_built 1
+  read_sdc $::env(MODE_SDC)
+
+  set file [open $::env(MODE_SDC)]
+  set text [read $file]
+  close $file
+
+  set propagated {((?:#[^\n]*\n)*)if \{\[info exists ::clock_tree_built\] && \$::clock_tree_built\} \{\n\s*(set_propagated_clock \[all_clocks\])\n\}}
+  if {[regsub $propagated $text "# clocks propagated through the built trees\n\\2" text] != 1} {
+    error "views: no propagated clock block in $::env(MODE_SDC)"
+  }
+
+  set lines {}
+  set notes {}
+  foreach line [split $text \n] {
+    if {[regexp {^source\s+\S*sdc\.tcl\s*$} $line]} {
+      continue
+    }
+    if {[regexp {^set (\w+) \[at_mean_arrival (\w+)\]\s*$} $line -> name clock]} {
+      set pin [lindex [at_mean_arrival $clock] end]
+      set vertex [lindex [$pin vertices] 0]
+      foreach side {min max} {
+        set path [sta::vertex_worst_arrival_path_rf $vertex rise $side]
+        dict set arrival $name $side [sta::time_sta_ui [$path arrival]]
+      }
+      dict set arrival $name clock $clock
+      lappend notes [format "# %s: %s, early %.2f and late %.2f ps, mean of the registers %.2f ps" $clock \
+        [sta::get_full_name $pin] [dict get $arrival $name min] [dict get $arrival $name max] [mean_clock_arrival $clock]]
+      continue
+    }
+    if {[regexp {^(set_(input|output)_delay) \{\*\}\$(\w+) -(min|max) ([-0-9.]+) (.+)$} $line -> command \
+           direction name side budget ports]} {
+      if {![dict exists $arrival $name]} {
+        error "views: \$$name is used before it is set in $::env(MODE_SDC)"
+      }
+      set offset [dict get $arrival $name $side]
+      set delay [expr {$direction eq "input" ? $budget + $offset : $budget - $offset}]
+      set line [format "%s -clock %s -%s %.2f %s" $command [dict get $arrival $name clock] $side $delay $ports]
+    }
+    lappend lines $line
+  }
+  set text [regsub -all {\n{3,}} [join $lines \n] \n\n]
+  if {[regexp -line {^.*(at_mean_arrival|mean_clock_arrival|clock_tree_built|\{\*\}|^\s*source\s).*$} $text found]} {
+    error "views: the hand-off constraints still need the helper: $found"
+  }
+
+  set header [list \
+    "# $::env(MODE) mode at $::env(CORNER), written by flow/views.tcl from $::env(MODE_SDC) and the finished block" \
+    "# Port delays count from the clock edge at the port, with propagated clocks. Each is the budget plus, for an" \
+    "# input, or minus, for an output, the arrival at the register nearest the mean arrival of its clock: the late" \
+    "# arrival for -max and the early arrival for -min."]
+  set file [open $::env(OUT_SDC) w]
+  puts $file [join [concat $header $notes [list ""]] \n]
+  puts -nonewline $file $text
+  close $file
+  puts "views: $::env(OUT_SDC)"
+  puts [join $notes \n]
+  exit
+}
+
 # constraints
 # The model's arcs keep the block's derates. The clock uncertainty is left to the texture unit's constraints,
 # which apply their own at the checks of the model's pins.

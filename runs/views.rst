@@ -40,3 +40,103 @@ second run), and scripts/check_views.py passed 54 of 54 items. The insertion del
 222.5 to 306.3 ps on ``clk`` and 74.9 to 81.7 ps on ``hclk`` at SS, 173.0 to 233.9 and 56.1 to 61.7 ps at TT, and
 146.1 to 195.4 and 46.7 to 51.7 ps at FF. The slowest output was 732.8 ps at SS, 526.8 ps at TT and 412.2 ps at
 FF, about 20 ps more than in the clean run's views above; which output it is was not read.
+
+Standalone constraints and models against the layout
+----------------------------------------------------
+
+``make views`` was run from commit 23d2a9a plus the changes recorded here on the finished block of the working
+build (the chains-on-tree run), with the final database, its SPEF and the cell libraries taken from that build
+and the views written to a folder of their own. No flow stage was run again. The whole target took about 7
+minutes at ``-j3`` on a shared machine, of which the six hand-off sessions and the fourteen ``sta`` sessions below
+took about 4, and scripts/check_views.py passed 103 of 103 items.
+
+The views stage now writes hand-off constraints for each mode and corner (``resampler_func_SS.sdc`` and so on), in
+which every port delay is a number. OpenSTA seeds an input delay that has a ``-reference_pin`` from the clock
+arrival at that pin in the same analysis as the data, so the late arrival for ``-max`` and the early arrival for
+``-min``, and does the same for an output delay. Neither gets clock pessimism removal. Each number is therefore the
+budget plus (input) or minus (output) the reference register's late or early arrival, which the views session
+measures after reading constraints/ with the helper. The notes at the head of each file give the register and
+both arrivals, for example at SS in the functional mode:
+
+::
+
+    # clk: u_weights/lanes[2].unit.reciprocal.base[14]_reg/CLK, early 229.33 and late 265.95 ps, mean of the registers 247.64 ps
+    # hclk: u_ahb.read_data[2]_reg/CLK, early 77.98 and late 91.71 ps, mean of the registers 84.85 ps
+    set_input_delay -clock clk -max 642.95 $request_inputs
+    set_input_delay -clock clk -min 229.33 $request_inputs
+
+Each pair of sessions below is ``sta`` on ``resampler.v`` and ``resampler.spef`` at one corner, first with
+constraints/ and the helper and then with the hand-off file alone. Every endpoint of a path from or to a port was
+compared, as were the worst slacks and the failing endpoints (none in any session).
+
+=====  ======  ====================  ====================  ==============  ==================
+Mode   Corner  Setup (ps), helper    Hold (ps), helper     Port endpoints  Largest difference
+               and alone             and alone
+=====  ======  ====================  ====================  ==============  ==================
+func   SS      12.961, 12.961        16.059, 16.094        682             0.036 ps
+func   FF      209.136, 209.124      6.698, 6.711          682             0.013 ps
+shift  SS      897.380, 897.380      21.159, 21.269        235             0.926 ps
+shift  FF      918.870, 918.870      4.832, 5.351          235             0.519 ps
+=====  ======  ====================  ====================  ==============  ==================
+
+The differences come from the helper, not from the numbers. Read in ``sta`` without a database, the helper cannot
+tell the SRAMs from registers and counts their clock pins into the mean, so it picks another reference register
+than the OpenROAD session that ``signoff`` runs. In shift mode at SS it picked
+``u_front_end.window_valid[15]_reg`` (mean 242.45 ps, late arrival 258.37 ps) against
+``u_counters.samples[25]_reg`` (mean 242.98 ps, late arrival 259.30 ps), which accounts for the 0.926 ps. The
+check therefore allows 0.1 ps plus the difference of the two registers' arrivals. The hand-off files follow
+``signoff``: their functional SS figures, 12.961 and 16.094 ps, are the sign-off run's 12.961 and 16.095 ps.
+
+The models were compared with the netlist and SPEF under scripts/model_ports.sdc (the functional clocks, zero port
+delays, 5 fF on each output, no driver, no uncertainty, no derates), the netlist as it is and each model in a
+wrapper of the same ports, one corner a session. The first comparison found two faults in the models:
+
+- ``write_timing_model`` kept the constraints' 5 fF output load in the clock-to-output delay and added the load of
+  the model's tables on top, so every clock-to-output arc was 13 to 16 ps too slow at SS (``res_valid`` 438.2 ps
+  against 423.8 ps). The models are now written without ``set_load`` as well as without the driver.
+- The models carry no derates. ``write_timing_model`` sets the derates aside while it times the block, so the
+  insertion delays equal those of the netlist timed without derates (``clk`` 207.66 to 280.99 ps at SS) and the 5% and 10%
+  derates of the sign-off constraints are missing from every arc.
+
+With the load left out, every setup and hold arc of every input is within 0.001 ps of the netlist, every late
+clock-to-output within 2.6 ps (at most the delay of the wire from the output buffer to the pin) and every
+insertion delay within 0.001 ps, at all three corners.
+
+======  ==========  ==========================  ========================  ==========================
+Corner  Inputs      Late clock-to-output        Early clock-to-output     Port slack that the
+                                                under the model's         sign-off derates take
+======  ==========  ==========================  ========================  ==========================
+SS      0.001 ps    1.975 ps (``hresp``)        6.8 to 219.9 ps           6.4 to 30.3 ps
+TT      0.001 ps    2.000 ps (``hreadyout``)    3.5 to 155.7 ps           5.2 to 22.3 ps
+FF      0.001 ps    2.573 ps (``hresp``)        1.7 to 120.5 ps           4.0 to 17.8 ps
+======  ==========  ==========================  ========================  ==========================
+
+The first two columns give the largest difference from the netlist. The last two columns are recorded, not judged. A model has one clock-to-output delay for each arc, the late one,
+so hold at the texture unit's registers that capture the block's outputs sees up to 219.9 ps (``hrdata``, through
+the read multiplexer) more than the block gives at SS, and 9 to 23 ps more on the ``clk`` outputs. The derates
+that the models leave out cost 4 to 30 ps of port slack, depending on the corner and port.
+
+Each check was seen to fail on a bad input. A copy of ``resampler_func_SS.sdc`` with the request inputs' ``-min``
+changed from 229.33 to 209.33 ps, timed in the same way, gave
+
+::
+
+    MISS  func at SS: setup 12.961 and hold 16.059 ps with the helper, 12.961 and 16.094 ps alone, 682 port
+          endpoints and 0 failing endpoints, largest difference 19.965 ps: in u_front_end.request_u[13]_reg/D min
+          differs by 19.965 ps
+    check_views: 102 passed, 1 failed
+
+and a model written from the functional constraints with ``set_driving_cell`` kept gave
+
+::
+
+    MISS  resampler_SS.lib request inputs: 65 pins, setup and hold within 0.1 ps of the netlist, largest
+          11.539 ps (req_data[31] min); ...: req_data[0] max off by 7.601 ps, req_data[0] min off by -10.151 ps
+    MISS  resampler_SS.lib result outputs: 33 pins, late clock-to-output within the pin wire's delay and 0.1 ps
+          of the netlist, largest 14.936 ps (res_data[5] max); ...: res_data[0] max off by -14.694 ps
+    MISS  resampler_SS.lib clk insertion: ...: min rise [220.09439] against 207.661, ..., max fall [319.7233]
+          against 306.306
+    check_views: 90 passed, 13 failed
+
+Not checked: the hand-off constraints at TT (written, not timed), the models against the netlist with the sign-off
+derates as a pass or fail, and the views in a texture-unit top.

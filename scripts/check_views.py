@@ -9,6 +9,13 @@ them. The LEF's size and the models' area must be the database's die. Every mode
 pins with setup and hold arcs and insertion delays, must read in OpenSTA and Yosys, and must be slower at SS than
 at TT and at TT than at FF. A file that is missing or can't be read is a miss, and any miss makes the exit status 1.
 
+It also reads the timing that scripts/view_timing.tcl wrote to VIEWS/compare. The hand-off constraints of each mode
+and corner must read without the sign-off helper, and at SS and FF must give the slack of every port endpoint, the
+worst slacks and the failing endpoints of constraints/ with the helper. Each model's setup, hold, late
+clock-to-output and insertion delays must match the netlist and parasitics timed under scripts/model_ports.sdc.
+A hand-off SDC with one -min delay 20 ps short failed the first, and a model written with the port driver kept
+failed the second on every group of ports and both insertion delays.
+
 --make-bad OUT writes a copy of VIEWS to OUT whose SS model has lost the pin req_valid, on which the check must fail.
 On such a copy of the finished block's views the check printed "resampler_SS.lib: 337 pins, lacks 1 (req_valid)"
 and exited 1. With an FF model of the clock tree database written in a session that also held the SS libraries,
@@ -30,6 +37,23 @@ import odb
 CORNERS = ("SS", "TT", "FF")
 CLOCKS = ("clk", "hclk")
 SUPPLY_TYPES = {"POWER": "primary_power", "GROUND": "primary_ground"}
+MODES = ("func", "shift")
+COMPARE_CORNERS = ("SS", "FF")
+INTERFACES = (("request", "req_"), ("fill", "fill_"), ("result", "res_"), ("scan", "scan_"), ("AHB", "h"),
+              ("reset", "rst_n"))
+
+# Hand-off port delays are written to 0.01 ps. Under sta, without the database, the helper also counts the SRAMs'
+# clock pins into the mean, so its reference register can differ from the one that signoff's OpenROAD session picks.
+# The difference of the two registers' arrivals is added to the tolerance.
+CONSTRAINT_TOLERANCE_PS = 0.1
+REFERENCE = re.compile(r"^# (\w+): (\S+), early ([-0-9.]+) and late ([-0-9.]+) ps", re.M)
+
+# Setup, hold and insertion are single numbers in the models, written to 0.00001 ps from the same timing that the
+# netlist session repeats. A clock-to-output table adds the load to the output buffer alone, so it leaves out at most
+# the delay of the wire from that buffer to the pin, which the netlist session measures for each output.
+ARC_TOLERANCE_PS = 0.1
+
+HELPER = re.compile(r"^\s*source\s|sdc\.tcl|at_mean_arrival|mean_clock_arrival|clock_tree_built|\{\*\}", re.M)
 
 misses = []
 passes = []
@@ -310,6 +334,149 @@ def gds_structures(path):
     return defined, placed
 
 
+# hand-off constraints
+
+def read_timing(path):
+    """The lines of a view_timing.tcl report, keyed by all fields but the last; the least value of repeated keys."""
+    found = {}
+    with open(path) as file:
+        for line in file:
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) < 3:
+                raise ValueError(f"unparsed line: {line.strip()}")
+            key, value = tuple(fields[:-1]), None if fields[-1] == "none" else float(fields[-1])
+            if key in found and None not in (found[key], value):
+                value = min(found[key], value)
+            found[key] = value
+    if not any(key[0] == "port" for key in found) or not any(key[0] == "worst" for key in found):
+        raise ValueError("no port or worst slack lines")
+    return found
+
+
+def check_handoff_sdc(path):
+    text = read_text(path)
+    used = HELPER.findall(text)
+    judge(not used and "set_propagated_clock [all_clocks]" in text and "set_input_delay -clock" in text,
+          f"{os.path.basename(path)}: " + (f"still needs the helper ({used[0]})" if used else
+                                           "reads alone, propagated clocks, port delays as numbers"))
+
+
+def compare_constraints(compare, sdc, mode, corner):
+    helper = read_timing(os.path.join(compare, f"helper_{mode}_{corner}.tsv"))
+    handoff = read_timing(os.path.join(compare, f"handoff_{mode}_{corner}.tsv"))
+    references = REFERENCE.findall(read_text(sdc))
+    if {clock for clock, *rest in references} != set(CLOCKS):
+        raise ValueError(f"{os.path.basename(sdc)} names no reference register for {', '.join(CLOCKS)}")
+    offset = 0.0
+    for clock, pin, early, late in references:
+        for side, value in (("min", early), ("max", late)):
+            matches = [helper[key] for key in helper if key[:2] == ("reference", clock) and key[3] == side]
+            if len(matches) != 1:
+                raise ValueError(f"no reference register of {clock} in the helper's timing")
+            offset = max(offset, abs(matches[0] - float(value)))
+    tolerance = CONSTRAINT_TOLERANCE_PS + offset
+    keys = [key for key in helper if key[0] in ("worst", "port", "end")]
+    problems = []
+    missing = sorted(set(keys) ^ {key for key in handoff if key[0] in ("worst", "port", "end")})
+    if missing:
+        problems.append(f"{len(missing)} endpoints in one only ({', '.join(' '.join(key[1:]) for key in missing[:3])})")
+    largest = (0.0, None)
+    for key in set(keys) & set(handoff):
+        if (helper[key] is None) != (handoff[key] is None):
+            problems.append(f"{' '.join(key[1:])} timed in one only")
+        elif helper[key] is not None and abs(handoff[key] - helper[key]) > largest[0]:
+            largest = (abs(handoff[key] - helper[key]), key)
+    if largest[0] > tolerance:
+        problems.append(f"{' '.join(largest[1][1:])} differs by {largest[0]:.3f} ps")
+    ends = sum(1 for key in keys if key[0] == "port")
+    failing = sum(1 for key in keys if key[0] == "end")
+    figures = (f"setup {helper[('worst', 'max')]} and hold {helper[('worst', 'min')]} ps with the helper, "
+               f"{handoff.get(('worst', 'max'))} and {handoff.get(('worst', 'min'))} ps alone, {ends} port endpoints "
+               f"and {failing} failing endpoints, largest difference {largest[0]:.3f} ps")
+    judge(not problems, f"{mode} at {corner}: {figures}" + (": " + ", ".join(problems[:3]) if problems else
+                                                          f", within {tolerance:.3f} ps (0.1 ps and "
+                                                          f"{offset:.3f} ps between the reference registers)"))
+
+
+# timing models against the netlist
+
+def interface(name):
+    for label, prefix in INTERFACES:
+        if name.startswith(prefix) and name not in CLOCKS:
+            return label
+    return "other"
+
+
+def span(values):
+    return f"{min(values):.1f} to {max(values):.1f}" if values else "none"
+
+
+def compare_models(views, compare, corner, design):
+    layout = read_timing(os.path.join(compare, f"layout_{corner}.tsv"))
+    model = read_timing(os.path.join(compare, f"model_{corner}.tsv"))
+    for direction in ("in", "out"):
+        groups = {}
+        for key in layout:
+            if key[0] == "port" and key[1] == direction:
+                groups.setdefault(interface(key[2]), set()).add(key[2])
+        for group, names in groups.items():
+            problems = []
+            largest = (0.0, "")
+            derated = []
+            early = []
+            for name in sorted(names):
+                for side in ("max", "min"):
+                    key = ("port", direction, name, side)
+                    ours, theirs = layout.get(key), model.get(key)
+                    if key not in model:
+                        problems.append(f"{name} missing")
+                        continue
+                    if (ours is None) != (theirs is None):
+                        problems.append(f"{name} {side} timed in one only")
+                        continue
+                    if ours is None:
+                        continue
+                    if direction == "out" and side == "min":
+                        early.append(theirs - ours)
+                        continue
+                    difference = theirs - ours
+                    bound = ARC_TOLERANCE_PS + (layout.get(("wire", name)) or 0.0 if direction == "out" else 0.0)
+                    if abs(difference) > bound:
+                        problems.append(f"{name} {side} off by {difference:.3f} ps")
+                    if abs(difference) >= largest[0]:
+                        largest = (abs(difference), f"{name} {side}")
+                    if layout.get(("derated",) + key[1:]) is not None:
+                        derated.append(theirs - layout[("derated",) + key[1:]])
+            kinds = "setup and hold" if direction == "in" else "late clock-to-output"
+            bound = "0.1 ps" if direction == "in" else "the pin wire's delay and 0.1 ps"
+            text = (f"{design}_{corner}.lib {group} {direction}puts: {len(names)} pins, {kinds} within {bound} of the "
+                    f"netlist, largest {largest[0]:.3f} ps ({largest[1] or 'none'}); sign-off derates take "
+                    f"{span(derated)} ps more")
+            if direction == "out":
+                text += f"; early clock-to-output {span(early)} ps under the model's"
+            judge(not problems and names, text + (": " + ", ".join(problems[:3]) if problems else ""))
+
+    # clock insertion
+    library, cell, pins, supplies = liberty_cell(os.path.join(views, f"{design}_{corner}.lib"), design)
+    for clock in CLOCKS:
+        problems = []
+        figures = []
+        for kind, related, tables in arcs(pins[clock]):
+            if kind not in ("min_clock_tree_path", "max_clock_tree_path"):
+                continue
+            side = kind[:3]
+            for table in ("cell_rise", "cell_fall"):
+                values = table_values([group for group in tables if group[0] == table], (table,))
+                ours = layout.get(("latency", clock, table[5:], side))
+                if len(values) != 1 or ours is None or abs(values[0] - ours) > ARC_TOLERANCE_PS:
+                    problems.append(f"{side} {table[5:]} {values} against {ours}")
+                else:
+                    figures.append(values[0])
+        judge(len(figures) == 4 and not problems,
+              f"{design}_{corner}.lib {clock} insertion: {span(figures)} ps, the netlist's within "
+              f"{ARC_TOLERANCE_PS} ps" + (": " + ", ".join(problems) if problems else ""))
+
+
 # a bad copy for the check's own test
 
 def make_bad(views, out, design):
@@ -418,6 +585,21 @@ def main():
         same = attempt(f"{design}_{mode}.sdc", lambda: read_text(view_path(f"_{mode}.sdc")) == read_text(source))
         if same is not None:
             judge(same, f"{design}_{mode}.sdc: the same as {source}")
+
+    # hand-off constraints, standalone and timed against constraints/ with the helper
+    for mode in MODES:
+        for corner in CORNERS:
+            path = view_path(f"_{mode}_{corner}.sdc")
+            attempt(os.path.basename(path), lambda: check_handoff_sdc(path))
+    timings = os.path.join(arguments.views, "compare")
+    for mode in MODES:
+        for corner in COMPARE_CORNERS:
+            attempt(f"{mode} at {corner}", lambda: compare_constraints(timings, view_path(f"_{mode}_{corner}.sdc"), mode, corner))
+
+    # timing models against the netlist and parasitics
+    for corner in CORNERS:
+        attempt(f"{design}_{corner}.lib against the netlist",
+                lambda: compare_models(arguments.views, timings, corner, design))
 
     return report()
 
