@@ -110,8 +110,8 @@ if {[info exists ::env(MODE_SDC)]} {
 }
 
 # constraints
-# The model's arcs keep the block's derates. The clock uncertainty is left to the texture unit's constraints,
-# which apply their own at the checks of the model's pins.
+# write_timing_model sets the derates aside, so the arcs are the block's nominal timing at the corner. The clock
+# uncertainty is left to the texture unit's constraints, which apply their own at the checks of the model's pins.
 set ::clock_tree_built 1
 read_sdc $::env(MODEL_SDC)
 set_clock_uncertainty 0 [all_clocks]
