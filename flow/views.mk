@@ -6,7 +6,7 @@ TT_LIBS = $(call corner_libs,TT)
 VIEW_DB = $(BUILD)/final/$(DESIGN).odb
 VIEW_SPEF = $(BUILD)/final/$(DESIGN).spef
 VIEW_MODES = func shift
-VIEW_FILES = $(addprefix $(VIEWS)/$(DESIGN),.lef .v _pg.v $(VIEW_CORNERS:%=_%.lib) .spef .gds _func.sdc _shift.sdc)
+VIEW_FILES = $(addprefix $(VIEWS)/$(DESIGN),.lef .v _pg.v $(VIEW_CORNERS:%=_%.lib) .spef .gds _func.sdc _shift.sdc _scan_chains.txt)
 HANDOFF_SDCS = $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_$(mode)_%.sdc))
 driver_lib = $(LIBS)/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib
 mode_sdc = $(if $(filter func,$(1)),$(SDC),$(SHIFT_SDC))
@@ -15,8 +15,9 @@ view_corner = $(lastword $(subst _, ,$(1)))
 
 views: $(VIEWS)/check.rpt
 
-# the finish stage writes its parasitics beside the database
+# the finish stage writes its parasitics beside the database, and the new chain order its report
 $(VIEW_SPEF): $(VIEW_DB) ;
+$(BUILD)/cts/scan_chains.txt: $(BUILD)/cts/reordered.odb ;
 
 # abstract and netlists
 $(VIEWS)/physical.sha256: $(VIEW_DB) flow/views.tcl FORCE
@@ -47,6 +48,10 @@ $(VIEWS)/$(DESIGN).spef: $(VIEW_SPEF)
 	cp $< $@
 
 $(VIEWS)/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN)_scan_chains.txt: $(BUILD)/cts/scan_chains.txt
 	@mkdir -p $(@D)
 	cp $< $@
 

@@ -284,6 +284,19 @@ def read_verilog(path, design):
     return ports
 
 
+def check_scan_report(path, netlist):
+    header = re.match(r"chains (\d+) flops (\d+) lengths (\d+) to (\d+) lockup_latches (\d+)", read_text(path))
+    if header is None:
+        raise ValueError("no summary line")
+    chains, flops, shortest, longest, latches = (int(value) for value in header.groups())
+    listed = len(re.findall(r"^\d+ \S+ \S+ [-0-9.]+ [-0-9.]+$", read_text(path), re.M))
+    placed = len(re.findall(r"^\s*SDFH\w*\s", read_text(netlist), re.M))
+    lockups = len(re.findall(r"^\s*DLL\w*\s", read_text(netlist), re.M))
+    judge(listed == flops == placed and lockups == latches and longest - shortest <= 1,
+          f"{os.path.basename(path)}: {chains} chains of {shortest} to {longest}, {listed} flops listed of {flops}, "
+          f"{placed} scan flops and {lockups} lockup latches in the netlist against {latches}")
+
+
 # spef
 
 def read_spef(path, design):
@@ -522,7 +535,7 @@ def main():
 
     # every file present
     suffixes = [".lef", ".v", "_pg.v", *(f"_{corner}.lib" for corner in CORNERS), ".spef", ".gds", "_func.sdc",
-                "_shift.sdc"]
+                "_shift.sdc", "_scan_chains.txt"]
     for suffix in suffixes:
         judge(os.path.isfile(view_path(suffix)) and os.path.getsize(view_path(suffix)) > 0,
               f"{design}{suffix}: present")
@@ -566,6 +579,9 @@ def main():
     ports = attempt(f"{design}_pg.v", lambda: read_verilog(view_path("_pg.v"), design))
     if ports is not None:
         compare(f"{design}_pg.v", ports, {**signals, **{supply: "inout" for supply in supplies}})
+
+    # scan chains in shift order, for the test program
+    attempt(f"{design}_scan_chains.txt", lambda: check_scan_report(view_path("_scan_chains.txt"), view_path(".v")))
 
     # parasitics
     ports = attempt(f"{design}.spef", lambda: read_spef(view_path(".spef"), design))
