@@ -3,7 +3,7 @@ include flow/config.mk
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -ec
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn scan place cts route eco finish picture ci signoff clean FORCE
+.PHONY: all synth floorplan pdn scan place cts route eco finish picture paths ci signoff clean FORCE
 .PHONY: own-checks own-scan own-xcheck own-floorplan own-clock own-vt
 
 export TMPDIR = /tmp
@@ -207,6 +207,26 @@ picture: runs/placement.png
 
 runs/placement.png: $(BUILD)/place/$(DESIGN).odb flow/picture.py
 	$(OPENROAD_PYTHON) flow/picture.py $< $@ > $(BUILD)/place/picture.log 2>&1
+
+# worst paths of the finished block, setup at SS and hold at FF in each mode, as tables for a run record
+# The block is read as it stands and is not rebuilt, so PATHS_DB and PATHS_SPEF can name another build's files.
+PATHS = $(BUILD)/paths
+PATHS_DB ?= $(BUILD)/final/$(DESIGN).odb
+PATHS_SPEF ?= $(BUILD)/final/$(DESIGN).spef
+PATHS_ENDPOINTS ?= 10
+PATH_TABLES = func_SS shift_SS func_FF shift_FF
+path_mode = $(word 1,$(subst _, ,$(1)))
+path_corner = $(word 2,$(subst _, ,$(1)))
+
+paths: $(PATHS)/worst_paths.rst
+
+$(PATHS)/worst_paths.rst: $(PATH_TABLES:%=$(PATHS)/%.rst)
+	cat $^ > $@
+
+$(PATH_TABLES:%=$(PATHS)/%.rst): $(PATHS)/%.rst: scripts/worst_paths.tcl FORCE | $(SLOW_LIBS) $(FAST_LIBS) $(DRIVER_SLOW_LIB) $(DRIVER_FAST_LIB)
+	@mkdir -p $(@D)
+	$(call run_logged,MODE=$(call path_mode,$*) CORNER=$(call path_corner,$*) CORNER_LIBS="$(call corner_libs,$(call path_corner,$*))" DRIVER_LIB=$(if $(filter SS,$(call path_corner,$*)),$(DRIVER_SLOW_LIB),$(DRIVER_FAST_LIB)) IN_DB=$(PATHS_DB) SPEF=$(PATHS_SPEF) ENDPOINTS=$(PATHS_ENDPOINTS) OUT=$@ $(OPENROAD) scripts/worst_paths.tcl,$(PATHS)/$*.log)
+	tail -n 1 $(PATHS)/$*.log
 
 # continuous integration
 ci:

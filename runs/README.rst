@@ -78,3 +78,5 @@ Records
   registers, which brought the tree to 363.8 ps and 47.6 ps at the clock tree stage, and SLVT clock cells in the
   flow (320.1 ps and 53.3 ps).
 - signoff-first.rst: the first whole sign-off run on the routed layout, 24 checks passed and four failed.
+- worst-paths.rst: the worst setup and hold endpoints of the finished block in both modes, with their units,
+  written by ``make paths``, and their agreement with the sign-off reports.
