@@ -203,10 +203,13 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/gds.sha256
 include flow/views.mk
 
 # layout picture for the run records
-picture: runs/placement.png
+picture: runs/placement.png runs/routed.png
 
 runs/placement.png: $(BUILD)/place/$(DESIGN).odb flow/picture.py
 	$(OPENROAD_PYTHON) flow/picture.py $< $@ > $(BUILD)/place/picture.log 2>&1
+
+runs/routed.png: $(BUILD)/final/$(DESIGN).odb flow/picture.py
+	$(OPENROAD_PYTHON) flow/picture.py $< $@ > $(BUILD)/final/picture.log 2>&1
 
 # worst paths of the finished block, setup at SS and hold at FF in each mode, as tables for a run record
 # The block is read as it stands and is not rebuilt, so PATHS_DB and PATHS_SPEF can name another build's files.
