@@ -40,13 +40,19 @@ chains on the tree, first   6      finish     12.0      0.0       9.3        0  
 chains on the tree          6      cts        -4.2      -0.01     13.6       --        --     11,165
 chains on the tree          6      route      -12.4     -0.07     12.2       0         0      11,250
 chains on the tree          6      finish     13.0      0.0       9.5        0         0      11,250
+leaf entered at nearer end  6      cts        -11.9     -0.03     13.5       --        --     --
+leaf entered at nearer end  6      route      -12.9     -0.07     13.7       0         --     --
+leaf by nearest flop        6      cts        -18.6     -0.04     13.5       --        --     --
+leaf by nearest flop        6      route      -15.0     -0.10     13.4       0         0      11,262
+leaf by nearest flop        6      finish     9.2       0.0       7.0        0         0      11,262
 ==========================  =====  =========  ========  ========  =========  ========  =====  ==========
 
 Rows from "gates split" on come from runs with the clock gates split beside their registers and, from "gates
 split, SLVT clocks", SLVT clock cells. "constant flops kept" is the synthesis of commit be2dde0 on RTL 9459acf,
 and "residual in one sum" is RTL 6ea5d41, built from a clean checkout by ``make signoff``. "chains on the tree"
 orders the scan chains again on the built clock tree (scan-reorder.rst); its first run moved a functional buffer
-and failed equivalence. The eco rows give the
+and failed equivalence. The two "leaf" runs order the flops within each leaf differently and were not kept
+(scan-reorder.rst); the nearer-end run was stopped after global route. The eco rows give the
 flow's own extraction of the routed block, before and after the repair stage. The route row of a run gives the
 figures after repair on global route.
 

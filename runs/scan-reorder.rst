@@ -108,3 +108,51 @@ its own curve order, so the links between leaves are longer than they need be (t
 11.1 to 24.3 mm by the flops' centres). Ordering each leaf from the end nearest the previous leaf was not tried.
 The remaining 509 delay cells at scan inputs sit on links between leaves, mostly between leaves under different
 clock gates.
+
+Entering each leaf nearer the previous flop
+-------------------------------------------
+
+Two orders within a leaf were then tried on the same tree database (RTL 6ea5d41, flow at commit 23d2a9a). The
+first enters each leaf from whichever end of its curve order lies nearer the flop before it. The second starts
+each leaf at its flop nearest the flop before it and then always takes the nearest flop left. Neither change is
+in the flow. The leaves and their order stay the same in both, so the 908 links between leaves and the 6,456
+links within a leaf are the same links as before. Only their length changes (flop centres on the tree database):
+
+====================  ===============  ===============  =========
+Order within a leaf   Within leaves    Between leaves   All links
+====================  ===============  ===============  =========
+curve (the flow)      17.38 mm         6.96 mm          24.34 mm
+nearer end            17.38 mm         5.17 mm          22.55 mm
+nearest flop          14.56 mm         4.01 mm          18.57 mm
+====================  ===============  ===============  =========
+
+Both were built from the clock tree stage to global route in folders of their own, and the nearest-flop order,
+the larger change, was taken on to detailed routing, the repair stage, fill and ``make signoff``. Figures from
+the stage reports and, for the finished block, from ``signoff`` and the own checks:
+
+=================================  ==============  ==============  ==============
+Figure                             curve (flow)    nearer end      nearest flop
+=================================  ==============  ==============  ==============
+hold buffers, clock tree stage     1,195 + 11      1,257 + 11      1,288 + 13
+of the delay cells, at scan input  493             560             575
+setup at the clock tree stage      -4.2 ps         -11.9 ps        -18.6 ps
+global route wire                  337.7 mm        335.5 mm        332.2 mm
+global route resources used        15.71%          15.58%          15.40%
+setup after repair, global route   -12.4 ps        -12.9 ps        -15.0 ps
+routed wire                        252,455 um      --              247,397 um
+delay cells, finished block        1,250           --              1,358
+of them at a scan input            510             --              595
+cell area                          8,341.1 um2     --              8,352.8 um2
+setup at SS, ``signoff``           +13.0 ps        --              +9.2 ps
+hold at FF, ``signoff``            +6.7 ps         --              +7.0 ps
+clk insertion, skew                311.0, 71.7 ps  --              311.1, 72.5 ps
+power at the workload (estimate)   60.86 mW        --              60.84 mW
+=================================  ==============  ==============  ==============
+
+The nearest-flop block routed with no marker and passed every check of ``signoff`` except ``record``, which
+failed on the wire length it was built to move (247,397 um against the recorded 252,460, 2% below it), and every
+own check passed. Its shift links are a quarter shorter and its routed wire 2.0% shorter, but it needs 108 more
+delay cells, 85 of them at scan inputs. A shorter link carries less wire delay, and on the links that join two
+leaves that delay covered part of the skew between them, so hold repair pads more of those links. The order was
+not kept, because the hold buffers rose and setup lost 3.8 ps. The nearer-end order, which shortens only the
+links between leaves, rose by 63 delay cells at the clock tree stage already and was stopped after global route.
