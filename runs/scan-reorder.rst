@@ -155,4 +155,4 @@ own check passed. Its shift links are a quarter shorter and its routed wire 2.0%
 delay cells, 85 of them at scan inputs. A shorter link carries less wire delay, and on the links that join two
 leaves that delay covered part of the skew between them, so hold repair pads more of those links. The order was
 not kept, because the hold buffers rose and setup lost 3.8 ps. The nearer-end order, which shortens only the
-links between leaves, rose by 63 delay cells at the clock tree stage already and was stopped after global route.
+links between leaves, rose by 62 delay cells at the clock tree stage already and was stopped after global route.

@@ -8,13 +8,11 @@ holds the enable, the status and two counters. The block has about 50,000 placed
 
 ![Routed block at LANES = 6: weight generator orange, MAC array blue, register file green, SRAMs dark](runs/routed.png)
 
-The design is **not signed off**. One `make signoff` from a clean checkout of commit 130ff13 (RTL 6ea5d41) rebuilt
-the block to GDS and judged it; after the same figures, from the working build, were recorded in
-runs/signoff.csv, `make signoff` in the same
-clone at commit 1d4e0b5 rebuilt nothing and gave SIGNOFF OPEN with 28 checks passed, and all of the project's
-own checks passed (runs/signoff-runs.rst). The one open item is the throughput goal: its locked limit of 3.0 cycles
-a sample is the 12-lane figure, while the block has six lanes, which the requirements allow at 6.0
-(signoff/pending).
+The block is **signed off** as release 1.0. One `make signoff` from a fresh clone of commit 3618d5c (RTL
+6ea5d41), with an empty build folder and an empty HOME, rebuilt it from synthesis to GDS and gave SIGNOFF PASS,
+and every one of the project's own checks passed. `make views` then wrote the hand-off views in the same clone
+and passed its 105 checks, and `signoff run signoff/resampler.toml --release` on that build gave SIGNOFF PASS
+(runs/signoff-runs.rst, section Release run). That run is "the release run" below.
 
 The RTL was frozen at commit 9459acf. One change has been made since, in commit 6ea5d41, for a setup miss of the
 routed block: the weight generator adds the parts of the centre tap's residual in one sum (runs/closure.rst).
@@ -22,30 +20,69 @@ From there an RTL change needs a reason from a report, a review or a failing tes
 
 ## Targets
 
-Each figure names the run that gave it and the commit of its RTL. Setup is at SS (0.63 V, 100 C) with 5% OCV and
-28 ps of uncertainty, hold at FF. "Clean run" is that `make signoff` from a clean checkout of commit 130ff13
-(RTL 6ea5d41), with the scan chains ordered on the clock tree, whose stages are the "chains on the tree" rows of
-runs/README.rst.
+Every figure is from the release run at commit 3618d5c (RTL 6ea5d41), except where the last column names
+another. Setup is at SS (0.63 V, 100 C) with 5% OCV and 28 ps of uncertainty, hold at FF, both in the `func` and
+the `shift` mode. A figure marked *estimate* rests on the SRAM's one typical view (0.7 V, 25 C, read at every
+corner with twice the derate) or on the 2 mW assumed for each SRAM; every other figure is measured by the run on
+the routed layout with its extracted parasitics.
 
 | Target | Specification | Measured | Status | Run |
 |---|---|---|---|---|
-| Main clock, setup at SS, routed | 943 ps, slack >= 0 | +13.0 ps, no endpoint misses | met | clean run, `signoff` slack |
-| Hold at FF and in shift, routed | slack >= 0 | +6.7 ps | met | clean run, `signoff` slack |
-| Throughput | one sample every 36/`LANES` cycles | 6.0 cycles a sample at `LANES` = 6 (the locked goal states 3.0, the 12-lane figure) | met, goal listed | clean run, bench test=workload |
-| Latency | at most 32 cycles | 31 cycles | met | clean run, bench test=workload |
-| Size | about 50,000 placed cells | 50,234 synthesised, 52,855 placed (taps aside), 56,630 finished with the clock trees and 1,250 hold buffers | met | clean run, `signoff` size and the placed and finished databases |
-| Outline | 3:2 at 52% starting utilisation | die 178.2 x 118.8 um, core 173.88 x 114.48 um, 51.5% at floorplan | met | scripts/check_floorplan.py in the clean run |
-| Pins, macro orientation, keep-outs, layers, chains | as the plan gives | 60 of 60 checks pass on the finished block | met | scripts/check_floorplan.py in the clean run |
-| Clock insertion, `clk` | at most 350 ps | 311.0 ps | met | flow/clock_report.tcl on the finished block, clean run |
+| Main clock, setup at SS, routed | 943 ps, slack >= 0 | +13.0 ps, no endpoint misses; worst path inside the weight generator, touching no SRAM | met | `signoff` slack |
+| Hold at FF and in shift, routed | slack >= 0 | +6.7 ps on `res_ready`; SRAM write data +9.5 ps (*estimate*) | met | `signoff` slack, `make paths` (runs/worst-paths.rst) |
+| Throughput | one sample every 36/`LANES` cycles, goal at most 6.0 | 6.0 cycles a sample at `LANES` = 6 | met | bench test=workload |
+| Latency | at most 32 cycles | 31 cycles | met | bench test=workload |
+| Size | about 50,000 placed cells | 50,234 synthesised, 52,855 placed (taps aside), 56,630 finished with the clock trees and 1,250 hold buffers | met | `signoff` size, scripts/check_vt.py |
+| Outline | 3:2 at 52% starting utilisation, die at most 21,170.2 um2 | die 178.2 x 118.8 um (21,170 um2), core 173.88 x 114.48 um, 51.5% at floorplan | met | scripts/check_floorplan.py, `signoff` goals |
+| Pins, macro orientation, keep-outs, layers, chains | as the plan gives | 60 of 60 checks pass on the finished block | met | scripts/check_floorplan.py |
+| Clock insertion, `clk` | at most 350 ps | 311.0 ps | met | flow/clock_report.tcl on the finished block |
 | Clock skew, `clk` | at most 80 ps | 71.7 ps | met | same |
 | Clock insertion and skew, `hclk` | 350 ps, 80 ps | 93.7 ps, 5.0 ps | met | same |
-| SLVT share | at most 35% of cells | 4.7% (2,660 of 56,630 cells, taps and fillers aside) | met | scripts/check_vt.py on the finished block, clean run |
-| Scan | at most eight balanced chains | 8 chains of 921 to 922 flops, one lockup latch, ordered leaf by leaf on the clock tree; shift simulation passes | met | flow/scan_stitch.py, tests/scan in the clean run |
-| Routing | no overflow, no router markers | 0 overflow (15.7% of resources), 0 markers | met | clean run, route stage |
-| Static IR drop | at most 3% per rail | passes `signoff` ir | met | clean run |
-| DRC, LVS, routing, equivalence, crossings, gatesim | clean | pass: DRC 3 of 3 (and in three more window draws), LVS 7 of 7, routing 5 of 5, equiv 6 of 6, crossings 7 of 7, gatesim 22 of 22 | met | clean run |
-| Slew and port buffers | Liberty limits | pass | met | clean run, `signoff` electrical |
-| Testbench, coverage, mutants | pass, 90% lines and branches, 26 of 30 and 14 of 20 | pass | met | clean run and `make ci` |
+| SLVT share | at most 35% of cells | 4.7% (2,660 of 56,630 cells, taps and fillers aside) | met | scripts/check_vt.py |
+| Scan | at most eight balanced chains | 8 chains of 921 to 922 flops, one lockup latch, ordered leaf by leaf on the clock tree; shift simulation passes | met | flow/scan_stitch.py, tests/scan |
+| Routing | no overflow, no router markers | 0 overflow (15.7% of resources), 0 markers | met | route stage |
+| Power at the workload | recorded | 60.9 mW at TT, of which 39.9 mW the SRAMs (*estimate*); 100% of 197,926 pins annotated from the workload's simulation | recorded | `signoff` power |
+| Static IR drop | at most 3% per rail | VDD 5.16 mV (0.74%) in the channel of SRAM banks 2 and 6; VSS 5.45 mV (0.78%) beside the register file (*estimate*) | met | `signoff` ir |
+| DRC, LVS, routing, equivalence, crossings, gatesim | clean | pass: DRC 3 of 3 (44 of 216 windows a draw), LVS 7 of 7, routing 5 of 5, equiv 6 of 6, crossings 7 of 7, gatesim 22 of 22 | met | `signoff` |
+| Slew and port buffers | Liberty limits | pass | met | `signoff` electrical |
+| Testbench, coverage, mutants | pass, 90% lines and branches, 26 of 30 and 14 of 20 | pass | met | `signoff` bench, coverage, mutants, and `make ci` |
+| Hand-off views | abstract, models, netlists, SPEF, GDS, SDC | 105 of 105 view checks; hand-off constraints within 0.04 ps of the sign-off constraints in `func` | met | `make views` (runs/views.rst) |
+
+## Release 1.0
+
+Release 1.0 is commit 3618d5c. The release run signed it off: `make signoff` from a fresh clone with an empty
+build folder and an empty HOME, then `make views` and `signoff run signoff/resampler.toml --release` on the same
+build, all three passing. signoff/pending and tb/pending are empty.
+
+`make views` writes the views that the texture unit takes, under build/flow/views/:
+
+| View | Contents |
+|---|---|
+| resampler.gds | routed layout with fill; the SRAMs are references to the kit's `fakeram7_256x32` |
+| resampler.lef | abstract: outline, 338 signal pins, `VDD` and `VSS` on M7, one obstruction a layer |
+| resampler_SS.lib, _TT.lib, _FF.lib | timing models of the `func` mode, one session a corner |
+| resampler.v, resampler_pg.v | final netlist, without and with supply pins |
+| resampler.spef | the finish stage's extraction |
+| resampler_func.sdc, resampler_shift.sdc | the constraints as `signoff` reads them |
+| resampler_{func,shift}_{SS,TT,FF}.sdc | hand-off constraints with every port delay a number, reading no other file |
+| resampler_scan_chains.txt | every chain in shift order, with its lockup latch |
+
+doc/integration.rst describes the block for the texture unit: pins, clocks, port budgets, resets, supply, scan,
+throughput, the margins left to the top and the caveats.
+
+Open or not checked, with the reason:
+
+- Mutant survivors that no input reaches (the leading-one search below bit 9, and Booth digit 4 of tap 4); the
+  draws stand at 29 of 30 and 20 of 20, and 27 of 30 and 18 of 20 under another seed (runs/mutants.rst).
+- The DRC deck of `signoff` runs on 44 of the die's 216 windows in each draw. Four draws have passed on this
+  layout; how far they overlap was not counted.
+- The SRAM has one typical view, read at every corner with twice the derate, so every figure on a path that
+  starts or ends at an SRAM, the power and the static drop are estimates.
+- The views have not been read into a texture-unit top. The timing models carry no derates and one (late)
+  clock-to-output per arc, so hold on the block's outputs must be timed flat or with that margin at the top
+  (doc/integration.rst, section Timing models against the layout).
+- The `rtl` check of `signoff` rests 81 of 22,887 compare points on 20,000 random cycles rather than a proof.
+- Capture mode is not timed and no test patterns exist.
 
 ## Tools
 
@@ -69,7 +106,10 @@ runs `signoff run --early` on it and holds it to the floorplan and scan targets.
 
 The stages run one by one with `make synth`, `make floorplan`, `make pdn`, `make scan`, `make place`,
 `make cts`, `make route`, `make eco` and `make finish`, each writing its database under build/flow/, and
-`make views` writes the hand-off views (abstract, timing models, netlists, SPEF, GDS, SDC) under build/flow/views/.
+`make views` writes the hand-off views (abstract, timing models, netlists, SPEF, GDS, SDC, hand-off SDC, chain
+report) under build/flow/views/ and checks them against each other, against the database, and in OpenSTA against
+the netlist and SPEF. `make paths` writes the worst setup and hold endpoints of the finished block by mode and
+unit, and `make picture` the placement and routed pictures under runs/.
 `make signoff` rebuilds the layout, runs `signoff run signoff/resampler.toml`, and then the project's own checks
 of what `signoff` does not measure, each logged under build/signoff/own/: the scan shift simulation of the
 finished block (tests/scan), the four-state simulation after reset (tests/xcheck, on the synthesised and on the
