@@ -18,9 +18,9 @@ passed at ``LANES`` = 6, with 6 cycles per sample and a latency of 31
 cycles. Coverage and mutants were run on b41a4b2 and 9f9b575 (run record
 *Coverage and mutants*). Flow figures come from the run records named in the
 rows. The whole ``signoff`` run, every check in both modes, was made on the
-finished block of the clean-checkout run at commit 24ee4f0 (RTL 6ea5d41),
-and gave SIGNOFF OPEN with 28 checks passed (run record *Sign-off of the
-routed block*).
+finished block of the release run, ``make signoff`` from a fresh clone of
+commit 3618d5c (RTL 6ea5d41), and gave SIGNOFF PASS with 29 checks passed
+(run record *Sign-off of the routed block*, section Release run).
 
 .. list-table::
    :header-rows: 1
@@ -182,8 +182,8 @@ routed block*).
        chain 3 alone when one scan input was moved. The chains are now
        ordered again on the clock tree, keeping the ``hclk`` flops first;
        run record *Scan chains ordered on the clock tree*: one lockup latch,
-       and the shift simulation of the finished block of the clean run at
-       commit 130ff13 passed.
+       and the shift simulation of the finished block passed in the clean
+       run at commit 130ff13 and in the release run at commit 3618d5c.
 
 Near f = 1 the tap at distance f - 1 reaches the same 0/0 point of sine
 times reciprocal as the centre tap does near f = 0. This is not a fault of

@@ -15,23 +15,14 @@ at 2.5 ns. Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF, with
 Figures
 -------
 
-The figures in these notes are those of the clean run, the ``make signoff``
-from a clean checkout of commit 130ff13 (RTL 6ea5d41), judged again at
-commit 1d4e0b5 (run record *Sign-off of the routed block*, section Clean
-runs with the chains ordered on the tree). It gave SIGNOFF OPEN with 28
-checks passed. Its one open item was the throughput goal, then locked at 3.0
-cycles a sample. The goal now stands at 6.0 cycles a sample, which the run
-meets (section Throughput and latency).
-
-Figures that the summary of that run does not give were read from the reports
-of ``signoff`` on the working build of the same layout (commit 6c62962, run
-record *Scan chains ordered on the clock tree*, second run). These are the
-single paths, the slack of each interface, the mean clock arrivals, the static
-drop and the power by group. That run gave the same setup and hold slack, cell
-area, wire length and power as the clean run. The views are those that
-``make views`` wrote from the finished block of that build (run record
-*Hand-off views of the clean run*, section Views of the block with the chains
-ordered on the tree).
+The figures in these notes are those of the release run: ``make signoff``
+from a fresh clone of commit 3618d5c (RTL 6ea5d41) with an empty build
+folder, followed by ``make views`` and ``signoff run --release`` on the same
+build (run record *Sign-off of the routed block*, section Release run). It
+gave SIGNOFF PASS. The single paths and the slack of each interface come from
+``make paths`` on that build (run record *Worst paths of the finished
+block*), and the figures of the views from its ``make views`` (run record
+*Hand-off views*).
 
 A figure on a path that starts or ends at an SRAM rests on the macro's one
 typical view, and the power and the static drop rest on an assumed SRAM
@@ -75,7 +66,15 @@ parasitics, the constraints or flow/views.tcl change.
    * - ``resampler.spef``
      - the parasitics extracted from the routed layout by the finish stage
    * - ``resampler_func.sdc``, ``resampler_shift.sdc``
-     - the block's own constraints of the ``func`` and ``shift`` modes
+     - the block's own constraints of the ``func`` and ``shift`` modes, as
+       ``signoff`` reads them
+   * - ``resampler_func_SS.sdc`` and the other five of each mode and corner
+     - hand-off constraints, with every port delay a number, written by
+       flow/views.tcl from the constraints above (section Hand-off
+       constraints)
+   * - ``resampler_scan_chains.txt``
+     - the scan chain report of the flow: every chain in shift order, with
+       each flop's position and its lockup latch
 
 .. list-table::
    :header-rows: 1
@@ -177,10 +176,11 @@ scripts/check_views.py fails ``make views`` on any of these:
   (section Hand-off constraints)
 - a model whose arcs differ from the netlist and SPEF by more than their
   tolerance (section Timing models against the layout)
+- a scan chain report whose flops and lockup latches differ from the
+  netlist's
 
-The first 54 items are those of the earlier views. All 103 items passed on
-the views of the working build (run record *Hand-off views of the clean
-run*, section Standalone constraints and models against the layout).
+All 105 items passed on the views of the release run (run record *Hand-off
+views*, section Release views).
 
 Hand-off constraints
 --------------------
@@ -208,9 +208,48 @@ and hold slack and the list of failing endpoints agree. The tolerance is
 0.1 ps, for the numbers' rounding to 0.01 ps, plus the difference between
 the reference registers' arrivals in the two sessions. ``sta`` has no
 database, so the helper counts the SRAMs' clock pins into the mean there and
-can pick another register than ``signoff`` does (0.9 ps apart at most in the
-run of *Hand-off views*, section Standalone constraints and models against
-the layout, which gives the figures).
+can pick another register than ``signoff`` does. The views of the release
+run gave these figures (run record *Hand-off views*,
+section Release views), with no failing endpoint in any session:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 19 19 14 24
+
+   * - Mode
+     - Corner
+     - Setup, helper and hand-off
+     - Hold, helper and hand-off
+     - Port endpoints
+     - Largest difference
+   * - ``func``
+     - SS
+     - 12.961, 12.961 ps
+     - 16.059, 16.094 ps
+     - 682
+     - 0.036 ps
+   * - ``func``
+     - FF
+     - 209.136, 209.124 ps
+     - 6.698, 6.711 ps
+     - 682
+     - 0.013 ps
+   * - ``shift``
+     - SS
+     - 897.380, 897.380 ps
+     - 21.159, 21.269 ps
+     - 235
+     - 0.926 ps
+   * - ``shift``
+     - FF
+     - 918.870, 918.870 ps
+     - 4.832, 5.351 ps
+     - 235
+     - 0.519 ps
+
+The ``func`` hold at SS of the hand-off file, 16.094 ps, equals the 16.095 ps
+of ``signoff`` to its rounding, and the shift differences are the helper's
+other reference register in ``sta`` (mean 242.45 against 242.98 ps).
 
 Timing models against the layout
 --------------------------------
@@ -622,12 +661,13 @@ built. The scan flop (``SDFHx1``) passes its inverted output, so every flop
 of a chain inverts the shifted value. The clock tree stage writes the chain
 report (scan_chains.txt beside its database), which gives each chain in
 shift order with the clock of each flop, its lockup latch and its number of
-inversions, for the test program. ``make views`` does not copy it.
+inversions, for the test program, and ``make views`` hands it over as
+``resampler_scan_chains.txt``.
 
 In shift mode (``scan_en`` = 1, ``scan_mode`` = 1) every clock gate is open,
 the internal resets are held inactive, both clocks run at 5 ns from one
 tester source, and every port has 2.5 ns each way. The shift simulation
-through all eight chains of the finished block passed in the clean run. In
+through all eight chains of the finished block passed in the release run. In
 functional operation ``scan_en`` and ``scan_mode`` must be tied low, and
 ``scan_out`` must be left unused, because it follows the last flop of its
 chain and is not defined by the reset.
@@ -637,7 +677,7 @@ Throughput and latency
 
 At ``LANES`` = 6 a request is taken every 36 / ``LANES`` = 6 cycles between
 tile fills, and the testbench's workload measured 6.0 cycles a sample in the
-clean run, which meets the goal of 6.0.
+release run, which meets the goal of 6.0.
 
 .. list-table::
    :header-rows: 1
@@ -782,6 +822,11 @@ areas. ``signoff``'s antenna check had nothing to judge, and the abstract
 carries no antenna areas for its pins, so an antenna check at the texture
 unit does not see the block's pins. Every switching input meets a buffer
 first (``signoff``'s port buffer check).
+
+The models carry no derates and one clock-to-output delay an arc, the late
+one (section Timing models against the layout), so the texture unit applies
+its own derates to them and times hold on the block's outputs flat or with
+the margin given there.
 
 The models cover the ``func`` mode only. In ``shift`` mode the ports are
 bound by the budgets of the shift constraints, and the texture unit has no

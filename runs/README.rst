@@ -40,6 +40,9 @@ chains on the tree, first   6      finish     12.0      0.0       9.3        0  
 chains on the tree          6      cts        -4.2      -0.01     13.6       --        --     11,165
 chains on the tree          6      route      -12.4     -0.07     12.2       0         0      11,250
 chains on the tree          6      finish     13.0      0.0       9.5        0         0      11,250
+release run                 6      cts        -4.2      -0.01     13.6       --        --     11,165
+release run                 6      route      -12.4     -0.07     12.2       0         0      11,250
+release run                 6      finish     13.0      0.0       9.5        0         0      11,250
 leaf entered at nearer end  6      cts        -11.9     -0.03     13.5       --        --     --
 leaf entered at nearer end  6      route      -12.9     -0.07     13.7       0         --     --
 leaf by nearest flop        6      cts        -18.6     -0.04     13.5       --        --     --
@@ -47,14 +50,15 @@ leaf by nearest flop        6      route      -15.0     -0.10     13.4       0  
 leaf by nearest flop        6      finish     9.2       0.0       7.0        0         0      11,262
 ==========================  =====  =========  ========  ========  =========  ========  =====  ==========
 
-Rows from "gates split" on come from runs with the clock gates split beside their registers and, from "gates
-split, SLVT clocks", SLVT clock cells. "constant flops kept" is the synthesis of commit be2dde0 on RTL 9459acf,
-and "residual in one sum" is RTL 6ea5d41, built from a clean checkout by ``make signoff``. "chains on the tree"
-orders the scan chains again on the built clock tree (scan-reorder.rst); its first run moved a functional buffer
-and failed equivalence. The two "leaf" runs order the flops within each leaf differently and were not kept
-(scan-reorder.rst); the nearer-end run was stopped after global route. The eco rows give the
-flow's own extraction of the routed block, before and after the repair stage. The route row of a run gives the
-figures after repair on global route.
+Rows from "gates split" on come from runs with the clock gates split beside their registers and, from "gates split,
+SLVT clocks", SLVT clock cells. "constant flops kept" is the synthesis of commit be2dde0 on RTL 9459acf, and
+"residual in one sum" is RTL 6ea5d41, built from a clean checkout by ``make signoff``. "chains on the tree" orders
+the scan chains again on the built clock tree (scan-reorder.rst); its first run moved a functional buffer and
+failed equivalence. "release run" is ``make signoff`` from a fresh clone of commit 3618d5c, which signed off
+release 1.0 (signoff-runs.rst, section Release run). The two "leaf" runs order the flops within each leaf
+differently and were not kept (scan-reorder.rst); the nearer-end run was stopped after global route. The eco rows
+give the flow's own extraction of the routed block, before and after the repair stage. The route row of a run gives
+the figures after repair on global route.
 
 Setup and hold on paths that start or end at an SRAM rest on the macro's one typical view (0.7 V, 25 C, read at every
 corner with twice the derate) and are estimates. The hold figure of the first finish row (scan enable buffered, -1.5
@@ -66,7 +70,7 @@ figures are those after repair on global route. The finish row uses the flow's o
 
 runs/signoff.csv holds the main figures of the run with the chains ordered on the tree, written from the working
 build at commit 1d4e0b5 by ``signoff run signoff/resampler.toml --record``. The clean-checkout run at commit 130ff13
-gave the same figures. Every later sign-off run holds its figures to them within 2%. The power figure rests on the
+and the release run at commit 3618d5c gave the same figures. Every later sign-off run holds its figures to them within 2%. The power figure rests on the
 SRAMs' assumed power and is an estimate, and the setup and hold figures are on paths that touch no SRAM, so they are
 measured by the run.
 

@@ -115,3 +115,74 @@ How far the four draws overlap was not counted.
 The throughput goal that these runs left open was locked at 3.0 cycles a sample at the time, the 12-lane figure. It
 has since been locked at 6.0, one sample every 36/LANES cycles at LANES = 6, and signoff/pending is empty, so the
 6.0 cycles a sample that every one of these runs measured meets it.
+
+Release run
+-----------
+
+The release run is ``make signoff`` from a fresh clone of commit 3618d5c (RTL 6ea5d41), with an empty build
+folder and an empty HOME, followed in the same clone by ``make views`` and ``signoff run signoff/resampler.toml
+--release --out build/signoff-release``. Since the runs above, the limits had been locked again (the throughput
+goal at 6.0 cycles a sample and a die area goal of 21,170.2 um2), signoff/pending had been emptied, and the views
+stage had gained the hand-off constraints, the model comparison and the chain report; nothing upstream of the
+views had changed. ``make signoff`` took 90 minutes on a machine shared with one other routing run, and the
+block came out the same as the working build's: the synthesised netlist and the chain report were byte for byte
+the same, and every stage figure below equals the "chains on the tree" rows of the runs index.
+
+::
+
+    SIGNOFF PASS resampler: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    own check scan: pass
+    own check xcheck: pass
+    own check floorplan: pass
+    own check clock: pass
+    own check vt: pass
+
+=========================  ============  ==========  =========  ========  ==========
+Stage                      Setup (ps)    TNS (ns)    Hold (ps)  Overflow  Area (um2)
+=========================  ============  ==========  =========  ========  ==========
+clock tree                 -4.2          -0.01       13.6       --        11,165
+route, after repair        -12.4         -0.07       12.2       0         11,250
+extracted, before repair   +13.0         0.0         9.5        0         11,250
+=========================  ============  ==========  =========  ========  ==========
+
+Detailed routing ended with no marker, and global routing used 15.71% of the resources with no overflow.
+
+============================  ==============================================================  ========
+Figure                        Release run                                                     Basis
+============================  ==============================================================  ========
+setup, SS                     +12.961 ps, ``u_weights/weight_x[40]_reg``                      measured
+hold, FF                      +6.71 ps, ``res_ready`` to ``u_result_fifo.head[3]_reg``        measured
+SRAM write data hold, FF      +9.5 ps, ``fill_texels[13]_reg`` to bank 0 ``wd_in[13]``        estimate
+cell area, wire               8,341.1 um2, 252,455 um                                         measured
+cells, taps and fill aside    56,630, of which 2,660 SLVT (4.7%)                              measured
+clk insertion, skew           311.0 ps, 71.7 ps                                               measured
+hclk insertion, skew          93.7 ps, 5.0 ps                                                 measured
+power at the workload, TT     60.86 mW                                                        estimate
+internal, switching, leakage  36.55, 7.12, 1.19 mW, SRAMs' Liberty included                   estimate
+clock, sequential, logic      7.22, 5.34, 8.39 mW                                             measured
+SRAMs                         39.91 mW (23.91 from Liberty, 16.00 assumed)                    estimate
+pins annotated                100% of 197,926 from the workload's simulation                  measured
+static drop, VDD              5.16 mV (0.74%) at (74.57, 114.21) um, ``sram_clock_2_driver``  estimate
+static drop, VSS              5.45 mV (0.78%) at (111.78, 82.08) um, ``delaybuf_5_clk``       estimate
+============================  ==============================================================  ========
+
+The power of each SRAM is what its Liberty view gives at the workload's activity plus the 2 mW that the sign-off
+configuration adds, so the total power and both drops rest on that assumption. The static drop was analysed at TT
+with each supply fed at its 16 M7 pin shapes as ideal sources. The worst VDD point is in the channel of the SRAM
+pair of banks 2 and 6, beside that pair's clock buffer, on the top row of cells, and the worst VSS point is at
+the west end of a row beside the register file. Both are the block's share of the 3% (21 mV) allowed on each rail;
+the drop in the texture unit's grid adds to it.
+
+``make views`` wrote the views and passed all 105 checks (runs/views.rst, section Release views), and
+``signoff run --release`` on the same build, with signoff/pending and tb/pending empty, gave SIGNOFF PASS with
+29 checks passed in 11 minutes, finding nothing that the whole run had not. Its notes are those of the whole run,
+among them the DRC deck's sample of 44 of the die's 216 windows (15,951 markers in the 15 rules that stock blocks
+also break, not judged), the ``rtl`` check's 81 of 22,887 compare points resting on 20,000 random cycles, and
+one mutant survivor (in ``sine_product``, runs/mutants.rst).
+
+::
+
+    SIGNOFF PASS resampler: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The run records its figures in no file of the repository: runs/signoff.csv holds those of the working build at
+commit 1d4e0b5, and ``record`` passed against them, every figure within 2%.

@@ -1,5 +1,5 @@
-Hand-off views of the clean run
-===============================
+Hand-off views
+==============
 
 ``make views`` was run on the finished block of the clean-checkout run at commit 34136e1 (RTL 6ea5d41), after
 its ``make signoff``. That block came before the scan chains were ordered on the clock tree, and the last section
@@ -144,3 +144,16 @@ and a model written from the functional constraints with ``set_driving_cell`` ke
 
 Not checked: the hand-off constraints at TT (written, not timed), the models against the netlist with the sign-off
 derates as a pass or fail, and the views in a texture-unit top.
+
+Release views
+-------------
+
+``make views`` in the clone of the release run (commit 3618d5c, runs/signoff-runs.rst, section Release run) wrote
+the views from that run's finished block in 12 minutes, one make job at a time, and scripts/check_views.py passed
+105 of 105 items: the 103 above and two for the scan chain report (present, and its 7,372 flops and one lockup
+latch equal to the netlist's scan flops and latches). Every figure of the comparisons equals those of the working
+build above, since the block is the same: the hand-off constraints within 0.036 ps of constraints/ in ``func``
+(0.926 ps in ``shift``, the helper's other reference register), every input's setup and hold arc within
+0.001 ps, every late clock-to-output within 2.6 ps and every insertion delay within 0.1 ps of the netlist. The
+slowest late clock-to-output is 718.6 ps at SS, 517.4 ps at TT and 405.4 ps at FF, against 732.8, 526.8 and
+412.2 ps in the models written with the output load in.

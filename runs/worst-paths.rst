@@ -1,13 +1,15 @@
 Worst paths of the finished block
 =================================
 
-The figures below are from the finished block of the run "chains on the tree" (the table in the runs index),
-read at commit 23d2a9a: its database and the flow's own extraction, the Liberty of each corner with the
-SRAM's one typical view, and the committed constraints of each mode. ``make paths`` runs
-scripts/worst_paths.tcl once for each mode and corner, setup at SS (0.63 V, 100 C) and hold at FF, and writes
-the tables below to build/flow/paths/worst_paths.rst. The four sessions took 2 minutes 17 seconds on four
-threads. Every slack includes the 5% derates, the SRAM's 10%, and the clock uncertainty (28 ps for setup, 8 ps
-for hold).
+The figures below are from the finished block of the release run, ``make signoff`` from a fresh clone of
+commit 3618d5c (RTL 6ea5d41), which gave SIGNOFF PASS (runs/signoff-runs.rst, section Release run). ``make
+paths`` was run at commit 2677d19 with ``PATHS_DB`` and ``PATHS_SPEF`` naming that build's database and the
+flow's own extraction. It reads the Liberty of each corner with the SRAM's one typical view and the committed
+constraints of each mode, runs scripts/worst_paths.tcl once for each mode and corner, setup at SS (0.63 V,
+100 C) and hold at FF, and writes the tables below to build/flow/paths/worst_paths.rst. The four sessions took
+2 minutes 29 seconds on four threads. Every slack includes the 5% derates, the SRAM's 10%, and the clock
+uncertainty (28 ps for setup, 8 ps for hold). The script was first written and run on the working build of the
+chains-on-tree run, whose block is the same, and gave the same rows.
 
 Depth counts the cells on the data path after the launching register, buffers and delay cells included, and
 Buffers counts those of them that only buffer or delay (``BUF*``, ``HB*``). A figure marked "SRAM estimate"
@@ -29,7 +31,7 @@ those of the plan's table of units, and ``u_counters`` (the sample and stall cou
 Agreement with sign-off
 -----------------------
 
-The sign-off run on the same block wrote its own reports (timing, modes func and shift, corners SS and FF).
+The sign-off run on the working build's block wrote its own reports (timing, modes func and shift, corners SS and FF).
 Each worst slack below is read from the first path of its report.
 
 ============================  ==========  ==========  ==========
@@ -185,5 +187,6 @@ Not checked
 -----------
 
 The typical corner was not read. Output ports are not in the table of each unit's worst register input, although
-they appear among the worst endpoints when they bind. The signed-off block has not been read yet, and its
-figures will replace these when ``make paths`` is run on it.
+they appear among the worst endpoints when they bind. The agreement with sign-off above was read from the
+reports of the working build's sign-off run on the same block. Of the release run's reports, only the first
+slack of setup and hold in each mode was read, and each equals the working build's.
