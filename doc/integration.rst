@@ -372,8 +372,8 @@ result pins lie at mid height of the east edge, beside the result FIFO. Both
 clock pins are within 10 um of the corner, and the two resets lie between
 them and the AHB pins. The scan pins lie east of the SRAM row, which ends at
 x = 109.2 um. scripts/check_floorplan.py holds the finished block to these
-edges, layers, bit orders and places, and passed 60 of 60 items in the clean
-run.
+edges, layers, bit orders and places, and passed 60 of 60 items in the
+release run.
 
 Clocks
 ------
