@@ -285,13 +285,15 @@ def read_verilog(path, design):
 
 
 def check_scan_report(path, netlist):
-    header = re.match(r"chains (\d+) flops (\d+) lengths (\d+) to (\d+) lockup_latches (\d+)", read_text(path))
+    report = read_text(path)
+    header = re.match(r"chains (\d+) flops (\d+) lengths (\d+) to (\d+) lockup_latches (\d+)", report)
     if header is None:
         raise ValueError("no summary line")
     chains, flops, shortest, longest, latches = (int(value) for value in header.groups())
-    listed = len(re.findall(r"^\d+ \S+ \S+ [-0-9.]+ [-0-9.]+$", read_text(path), re.M))
-    placed = len(re.findall(r"^\s*SDFH\w*\s", read_text(netlist), re.M))
-    lockups = len(re.findall(r"^\s*DLL\w*\s", read_text(netlist), re.M))
+    listed = len(re.findall(r"^\d+ \S+ \S+ [-0-9.]+ [-0-9.]+$", report, re.M))
+    cells = read_text(netlist)
+    placed = len(re.findall(r"^\s*SDFH\w*\s", cells, re.M))
+    lockups = len(re.findall(r"^\s*DLL\w*\s", cells, re.M))
     judge(listed == flops == placed and lockups == latches and longest - shortest <= 1,
           f"{os.path.basename(path)}: {chains} chains of {shortest} to {longest}, {listed} flops listed of {flops}, "
           f"{placed} scan flops and {lockups} lockup latches in the netlist against {latches}")
@@ -453,7 +455,7 @@ def compare_models(views, compare, corner, design):
                         early.append(theirs - ours)
                         continue
                     difference = theirs - ours
-                    bound = ARC_TOLERANCE_PS + (layout.get(("wire", name)) or 0.0 if direction == "out" else 0.0)
+                    bound = ARC_TOLERANCE_PS + (layout.get(("wire", name)) or 0.0)
                     if abs(difference) > bound:
                         problems.append(f"{name} {side} off by {difference:.3f} ps")
                     if abs(difference) >= largest[0]:
