@@ -3,7 +3,7 @@ include flow/config.mk
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -ec
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn scan place cts route eco finish picture paths place-paths place-congestion ci ci-place signoff clean FORCE
+.PHONY: all synth floorplan pdn scan place cts route eco finish picture paths path-budget synth-paths eco-route-check place-paths place-congestion ci ci-place signoff clean FORCE
 .PHONY: own-checks own-scan own-xcheck own-floorplan own-clock own-vt
 
 export TMPDIR = /tmp
@@ -43,7 +43,7 @@ export HOLD_MARGIN_PS SETUP_MARGIN_PS FILL_CELLS SDC DRIVER_SLOW_LIB DRIVER_FAST
 export ROUTING_ADJUSTMENT RCX_RULES CLOCK_INSERTION_LIMIT_PS CLOCK_SKEW_LIMIT_PS SRAM_CLOCK_BUFFER SRAM_CLOCK_BUFFER_DELAY_PS CLOCK_WIRE_LAYER HOLD_CELLS
 export CLOCK_CLUSTER_SIZE CLOCK_CLUSTER_DIAMETER_UM CLOCK_TREE_OPTIONS MAX_FANOUT CLOCK_GATE_DRIVE CLOCK_GATE_SPAN_UM PORT_BUFFER
 export SRAM_CLOCK_WIRE_PS_PER_UM
-export ROUTE_SLEW_MARGIN_PCT ECO_SETUP_MARGIN_PS
+export ROUTE_SLEW_MARGIN_PCT ECO_SETUP_MARGIN_PS CLOCK_DELAY_REGISTERS CLOCK_DELAY_CELL
 
 # each step logs beside its result and shows the log's end when it fails
 run_logged = $(1) > $(2) 2>&1 || { tail -n 40 $(2); false; }
@@ -142,7 +142,7 @@ $(BUILD)/cts/reordered.odb: $(BUILD)/cts/reorder.sha256
 	$(call run_logged,$(OPENROAD_PYTHON) $(SCAN_STITCH) --reorder $(BUILD)/cts/tree.odb $@,$(@D)/reorder.log)
 
 $(BUILD)/cts/repair.sha256: $(BUILD)/cts/reordered.odb flow/cts_repair.tcl $(TIMING_INPUTS) FORCE
-	$(call stamp,$(TIMING_SETTINGS) $(CLOCK_WIRE_LAYER) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(HOLD_CELLS))
+	$(call stamp,$(TIMING_SETTINGS) $(CLOCK_WIRE_LAYER) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(HOLD_CELLS) $(CLOCK_DELAY_REGISTERS) $(CLOCK_DELAY_CELL))
 
 $(BUILD)/cts/func.odb: $(BUILD)/cts/repair.sha256
 	$(call run_logged,IN_DB=$(BUILD)/cts/reordered.odb OUT_DB=$@ REPORT_DIR=$(@D) CLOCK_TREE_BUILT=1 $(OPENROAD) flow/cts_repair.tcl,$(@D)/repair.log)
@@ -218,6 +218,35 @@ PLACE_PATHS_DB ?= $(BUILD)/place/global.odb
 place-paths: | $(SLOW_LIBS) $(FAST_LIBS) $(DRIVER_SLOW_LIB) $(DRIVER_FAST_LIB)
 	$(call run_logged,IN_DB=$(PLACE_PATHS_DB) $(OPENROAD) scripts/place_paths.tcl,$(BUILD)/place/paths.log)
 	grep -B1 -A1 ' ps ' $(BUILD)/place/paths.log
+
+# where one setup path's time goes at a stage: clocks, cell delay, wire delay and placed distance (scripts/path_budget.tcl)
+# BUDGET_DB names the stage's database, BUDGET_SPEF an extraction to read with it, and FROM and TO the path, else the
+# worst one; BUDGET_PARASITICS=global_routing estimates the wires from global routes.
+BUDGET_DB ?= $(BUILD)/cts/$(DESIGN).odb
+path-budget: | $(SLOW_LIBS) $(FAST_LIBS) $(DRIVER_SLOW_LIB) $(DRIVER_FAST_LIB)
+	IN_DB=$(BUDGET_DB) SPEF=$(BUDGET_SPEF) PARASITICS=$(BUDGET_PARASITICS) CLOCK_TREE_BUILT=1 FROM='$(FROM)' TO='$(TO)' \
+	  $(OPENROAD) scripts/path_budget.tcl | sed -n '/^path_budget:/,$$p'
+
+# setup into named pins of the synthesised netlist, ideal clocks and no wires, to compare two syntheses of one unit
+SYNTH_PINS ?= u_weights/weight_x[41]_reg/D
+synth-paths: $(BUILD)/synth/$(DESIGN).v | $(SLOW_LIBS) $(DRIVER_SLOW_LIB)
+	NETLIST=$< PINS='$(SYNTH_PINS)' sta -no_init -no_splash -exit scripts/synth_paths.tcl | grep '^synth_paths:'
+
+# one change routed on the routed block, then every other net's wiring compared with the block's before it
+# ECO_CHANGE is none or clock_delay (a delay cell at ECO_REGISTER's clock pin), ECO_METHOD eco_route (flow/eco_route.tcl)
+# or plain (the steps of the earlier clock delay script).
+ECO_CHECK_DB ?= $(BUILD)/route/$(DESIGN).odb
+ECO_CHANGE ?= clock_delay
+ECO_METHOD ?= eco_route
+ECO_REGISTER ?= u_weights/weight_x[41]_reg
+ECO_END_ITER ?= 64
+ECO_CHECK = $(BUILD)/eco_check/$(ECO_METHOD)_$(ECO_CHANGE)
+eco-route-check: | $(SLOW_LIBS) $(FAST_LIBS) $(DRIVER_SLOW_LIB) $(DRIVER_FAST_LIB)
+	@mkdir -p $(ECO_CHECK)
+	$(call run_logged,IN_DB=$(ECO_CHECK_DB) OUT_DIR=$(ECO_CHECK) ECO_CHANGE=$(ECO_CHANGE) ECO_METHOD=$(ECO_METHOD) ECO_REGISTER='$(ECO_REGISTER)' DRT_END_ITER=$(ECO_END_ITER) CLOCK_TREE_BUILT=1 $(OPENROAD) scripts/eco_route_check.tcl,$(ECO_CHECK)/eco.log)
+	grep '^eco_route\|DRT-0199\|Number of violations' $(ECO_CHECK)/eco.log || true
+	python3 scripts/wire_compare.py $(ECO_CHECK)/before.def $(ECO_CHECK)/after.def --allow-inst 'eco_check_*' \
+	  $(if $(filter clock_delay,$(ECO_CHANGE)),--allow-net 'eco_check_*' --allow-net "$$(grep -o 'eco_route_check: leaf net .*' $(ECO_CHECK)/eco.log | cut -d' ' -f4)") | tee $(ECO_CHECK)/compare.rpt
 
 # routing usage by grid cell after a global route of the placed block, to judge its congestion before the tree
 CONGESTION_DB ?= $(BUILD)/place/$(DESIGN).odb

@@ -76,6 +76,9 @@ CLOCK_SKEW_LIMIT_PS = 80
 HOLD_MARGIN_PS = 15
 HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 SETUP_MARGIN_PS = 0
+# Registers that get a delay cell at their clock pin after the tree is built (flow/cts_repair.tcl); none here.
+CLOCK_DELAY_REGISTERS =
+CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
 
 # routing
 ROUTING_ADJUSTMENT = 0.25

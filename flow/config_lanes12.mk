@@ -11,3 +11,15 @@ DIE_SIZE_UM = 187.92 125.28
 # At twelve lanes the MAC array's first valid flag takes the reset through an inverter and loads only terms that
 # reset clears already, so the four-state check's bad input drops the reset of the result FIFO's count instead.
 XCHECK_BROKEN_FLOP = u_result_fifo.count[0]_reg
+
+# clock tree
+# The residual's top bits are the deepest logic of the weight generator (27 cells, every one SLVT on the first pass).
+# Its horizontal weight registers take the same result as the vertical ones, but their gated branch reaches them about
+# 12 ps earlier (303 against 315 ps after the tree), and bit 41 came 18 ps short there after the tree's repair on the
+# first pass. Each of the registers below takes a BUFx2 LVT delay at its clock pin ahead of repair (about 21 ps at SS
+# on that tree): their launched paths keep over 580 ps of setup, and their hold at FF is 39 ps at the horizontal and
+# 16 ps at the vertical register, which the hold repair after it makes good. With the horizontal four alone the
+# vertical bit 41 was the worst endpoint after the tree's repair (-5.8 ps), so it is delayed as well; its clock then
+# arrives latest in the tree, about 337 ps against the limit of 350.
+CLOCK_DELAY_REGISTERS = u_weights/weight_x[41]_reg u_weights/weight_x[40]_reg u_weights/weight_x[39]_reg \
+  u_weights/weight_x[38]_reg u_weights/y_result[41]_reg

@@ -1,9 +1,4 @@
-# Where a setup path's time goes: launch and capture clock, cell delay, wire delay and the placed distance between
-# the cells, at the stage of the database given. Reads IN_DB with the flow's libraries and constraints; with SPEF
-# set it reads that extraction, else it estimates the wires from global routes (PARASITICS=global_routing, which
-# needs the routes of a routed or globally routed database) or from placement (the default). FROM and TO name
-# pins or registers; without them the worst setup path of the block is read. The first line after the header is
-# one summary line, so that two stages or two configurations can be put side by side.
+# where the time of one setup path goes: clocks, cells, wires and placed distance
 source flow/load.tcl
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
@@ -52,10 +47,14 @@ set cells 0
 set previous_arrival ""
 set previous_xy ""
 set lines {}
+set first_arrival ""
 foreach point [get_property $path points] {
   set pin [get_property $point pin]
   set arrival [get_property $point arrival]
   set name [get_full_name $pin]
+  if {$first_arrival eq ""} {
+    set first_arrival $arrival
+  }
   set xy ""
   if {![catch {get_cells -of_objects $pin} cell] && $cell ne ""} {
     set inst [sta::sta_to_db_inst $cell]
@@ -79,8 +78,6 @@ foreach point [get_property $path points] {
         set distance [expr {$distance + $hop}]
       }
     }
-  } else {
-    # the launching register's clock-to-output is its first step
   }
   lappend lines [format "  %-58s %-26s %8.1f %7.1f %7.1f %7.1f %5.1f" $name $master $arrival $step \
     [lindex $xy 0] [lindex $xy 1] $hop]
@@ -109,8 +106,11 @@ set launch [lindex $latencies 1]
 set capture [lindex $latencies 3]
 
 puts [format "path_budget: %s" $basis]
-puts [format "path_budget: slack %.1f launch %.1f capture %.1f skew %.1f crpr %.1f uncertainty %.1f setup %.1f cells %d cell %.1f wire %.1f distance %.1f um" \
-  $slack $launch $capture [expr {$launch - $capture}] $crpr $uncertainty $setup $cells $cell_delay $wire_delay $distance]
+# The path's first point is the launching register's output (or the input port), so the clock-to-output delay is
+# the first arrival less the launch clock.
+puts [format "path_budget: slack %.1f launch %.1f capture %.1f skew %.1f crpr %.1f uncertainty %.1f setup %.1f clk_to_q %.1f cells %d cell %.1f wire %.1f distance %.1f um" \
+  $slack $launch $capture [expr {$launch - $capture}] $crpr $uncertainty $setup [expr {$first_arrival - $launch}] \
+  $cells $cell_delay $wire_delay $distance]
 puts [format "path_budget: from %s to %s" [get_full_name $startpoint] [get_full_name $endpoint]]
 puts [format "  %-58s %-26s %8s %7s %7s %7s %5s" pin cell arrival step x y hop]
 foreach line $lines {

@@ -1,0 +1,85 @@
+# Routing a change on a routed block, for repair stages that add or resize cells after detailed routing.
+# A caller takes eco_route::begin before its change and hands it to eco_route::route after it. The cells that
+# were there before keep their places (they are locked while the new or resized ones are legalised), only the nets
+# whose pins were added, moved or resized lose their wires, and the detailed router is given the database with the
+# rest of its wiring in place, which it keeps (its first iterations route only what has no wires). See
+# runs/eco-route.rst for the run that found why the earlier script met markers in wiring it had not touched.
+namespace eval eco_route {
+  # The global router follows the database from here, so that the change's nets get guides.
+  proc begin {} {
+    set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) $::env(ROUTING_ADJUSTMENT)
+    global_route -start_incremental
+    return [placement]
+  }
+
+  # instance name -> master, location and orientation
+  proc placement {} {
+    set placed {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    return $placed
+  }
+
+  # instances that are new, or that moved or changed master since the placement given
+  proc changed_insts {placed} {
+    set changed {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      set name [$inst getName]
+      set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+      if {![dict exists $placed $name] || [dict get $placed $name] ne $now} {
+        lappend changed $inst
+      }
+    }
+    return $changed
+  }
+
+  # signal and clock nets on the pins of the changed instances
+  proc changed_nets {placed} {
+    set nets {}
+    foreach inst [changed_insts $placed] {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+    return [dict values $nets]
+  }
+
+  proc unroute {nets} {
+    foreach net $nets {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
+
+  # Legalise the new and resized cells around the locked rest, route the nets they touch and write the markers.
+  proc route {placed drc_file} {
+    set block [ord::get_db_block]
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[dict exists $placed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    set insts [changed_insts $placed]
+    set nets [changed_nets $placed]
+    unroute $nets
+    puts [format "eco_route: %d instances new or changed, %d nets routed again" [llength $insts] [llength $nets]]
+    # The incremental global route takes in every net that crosses an overflowing tile unless congestion is allowed,
+    # and a net it routes again loses its detailed wires too.
+    global_route -end_incremental -allow_congestion
+    detailed_route -output_drc $drc_file -droute_end_iter 64 -verbose 1
+    global_connect
+  }
+}
