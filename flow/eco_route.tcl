@@ -79,6 +79,19 @@ namespace eval eco_route {
     # The incremental global route takes in every net that crosses an overflowing tile unless congestion is allowed,
     # and a net it routes again loses its detailed wires too.
     global_route -end_incremental -allow_congestion
+    # Track assignment lays wires along the guides of every net that has them, routed or not, and the detailed
+    # router then keeps them beside the nets' own wires, so only the nets routed again keep their guides.
+    if {$::env(ECO_KEEP_GUIDES) eq "0"} {
+      set routed [lmap net $nets {$net getName}]
+      set cleared 0
+      foreach net [$block getNets] {
+        if {[lsearch -exact $routed [$net getName]] < 0 && [llength [$net getGuides]]} {
+          $net clearGuides
+          incr cleared
+        }
+      }
+      puts "eco_route: guides taken off $cleared nets that keep their wires"
+    }
     detailed_route -output_drc $drc_file -droute_end_iter 64 -verbose 1
     global_connect
   }

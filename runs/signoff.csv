@@ -14,3 +14,18 @@ resampler,setup_slack_ns,0.012961
 resampler,synth_cells,50234
 resampler,timed_endpoints,30832
 resampler,wire_length_um,252455
+resampler_lanes12,bench_cycles_per_sample,3
+resampler_lanes12,bench_latency_cycles,28
+resampler_lanes12,cell_area_um2,9806.1
+resampler_lanes12,core_area_um2,22208.3
+resampler_lanes12,die_area_um2,23542.6
+resampler_lanes12,excepted_endpoints,80
+resampler_lanes12,exceptions,12
+resampler_lanes12,hold_slack_ns,0.007405
+resampler_lanes12,max_delays_ns,0.943
+resampler_lanes12,period_ns,0.943
+resampler_lanes12,power_mw,75.0994
+resampler_lanes12,setup_slack_ns,0.015385
+resampler_lanes12,synth_cells,60516
+resampler_lanes12,timed_endpoints,33828
+resampler_lanes12,wire_length_um,306496
