@@ -242,7 +242,9 @@ and each was fixed in the plan.
        187.920 x 125.280 um (23,542.6 um2), committed in f560b9e before the
        first placement, and ``DIE_SIZE_UM`` in flow/config_lanes12.mk fixes
        it. The die-area goal joins the derivative's limits with its
-       closure.
+       closure. The locked limits now hold it (``die_area_um2`` at most
+       23,542.7 um2), and the sign-off runs of the derivative pass that
+       goal with 23,542.6 um2.
    * - D4
      - With the same script on a taller die, the SRAM row and every pin move
        north (the fill pins by 6.48 um), so the release's pin positions do
@@ -251,9 +253,13 @@ and each was fixed in the plan.
      - Pins keep their edges and order, and their positions come from the
        derivative's own abstract.
      - The floorplan check holds every pin's edge, layers and bit order on
-       the derivative's placed and finished databases. The derivative's
-       views and integration notes are written at its release and have
-       not been made yet.
+       the derivative's placed and finished databases. ``make views
+       LANES=12`` on the signed-off block wrote the derivative's abstract,
+       models, netlists, SPEF, GDS and constraints, and scripts/check_views.py
+       passed 105 of 105 items on them, pins held to the database
+       (run record *Hand-off views*, section Derivative at LANES = 12). The
+       integration notes give the pins by edge from that abstract (section
+       Derivative at LANES = 12).
    * - D5
      - Figures in the derivative section were off (176.8 for 176.7 M
        samples a second, a doubled MAC array for one 74% larger, 90% for

@@ -840,3 +840,540 @@ beyond their ports. The DRC deck of ``signoff`` runs on 44 of the die's 216
 windows in each draw, and four draws have passed on this layout. The netlists
 and the GDS are written from the same database that ``signoff`` judges for
 equivalence, DRC and LVS.
+
+Derivative at LANES = 12
+------------------------
+
+The derivative is the same RTL built with ``LANES`` = 12, under the sign-off
+configuration ``resampler_lanes12``. Its twelve MAC lanes reduce two rows a
+cycle, so it takes a request every 3 cycles, twice the release's rate. The top
+module is still ``resampler``, and its ports, registers, resets and
+constraints (constraints/func.sdc and constraints/shift.sdc, with the outside
+delays of section Port budgets) are the release's, as is the way each view is
+written and checked. The sections above therefore hold for the derivative
+wherever this section gives no figure of its own. ``make LANES=12`` builds it
+in build/flow/lanes12/, and ``make views LANES=12`` writes its views under the
+release's file names to build/flow/lanes12/views/. The outline, the pin
+positions, the clock arrivals and the timing models differ from the release's,
+so the texture unit must take the derivative's views as one set and must not
+mix them with the release's.
+
+Figures of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures in this section are those of the run that signed the derivative
+off, with the flow of commit 7d9b1b3 in the working build (run record
+*Closing setup on the derivative*): ``make signoff LANES=12``, ``signoff run
+signoff/resampler_lanes12.toml --record`` on the same build, which gave
+SIGNOFF PASS with 28 checks passed, and ``make views LANES=12`` and ``make
+paths LANES=12`` on the same finished block. Every one of the project's own
+checks passed.
+
+A figure on a path that starts or ends at an SRAM rests on the macro's one
+typical view, and the power and the static drop rest on the assumed SRAM
+power. Such figures are marked as estimates, for the reasons given in section
+Caveats. Every other figure is measured by the run on the routed layout with
+its extracted parasitics.
+
+Outline of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline was derived from the synthesis of the frozen RTL at ``LANES`` = 12
+before any placement, and its die area is a goal of the derivative's sign-off
+configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 36 34
+
+   * - Figure
+     - Derivative
+     - Goal or release
+   * - die
+     - 187.920 x 125.280 um, 23,542.6 um2
+     - goal at most 23,542.7 um2, met
+   * - core
+     - 183.600 x 120.960 um, 22,208.3 um2
+     - 2.16 um inside the die on every side, as in the release
+   * - utilisation at the floorplan
+     - 52.6%
+     - 52% within one point
+   * - placed cells
+     - 67,527 (60,516 synthesised)
+     - release 56,630
+   * - die area
+     - 11.2% more than the release
+     - release 178.2 x 118.8 um, 21,170.2 um2
+
+The SRAM row stays against the north edge, 14 um from the west end of the
+core, and spans x = 16.2 to 109.2 um and y = 81.1 to 123.1 um.
+
+Views of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views LANES=12`` wrote the views of section Hand-off views from the
+derivative's finished database, and scripts/check_views.py passed all 105
+items. The abstract is 187.92 x 125.28 um, with the release's 338 signal pins
+and with ``VDD`` and ``VSS`` on 17 M7 straps each. The models' area is the
+derivative's outline, 23,542.6 um2. Their arcs are the release's, 184 setup
+and 183 hold arcs to ``clk`` and 22 of each to ``hclk``, and the same unread
+inputs and constant outputs have none. The netlists hold the 8,111 scan flops,
+the lockup latch, 307 clock gates, the five clock delay cells of section
+Clocks of the derivative and the eight SRAMs.
+
+The hand-off constraints, timed in ``sta`` against constraints/ with the
+helper as for the release, gave these figures, with no failing endpoint in any
+session:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 19 19 14 24
+
+   * - Mode
+     - Corner
+     - Setup, helper and hand-off
+     - Hold, helper and hand-off
+     - Port endpoints
+     - Largest difference
+   * - ``func``
+     - SS
+     - 15.385, 15.385 ps
+     - 27.806, 27.742 ps
+     - 682
+     - 0.121 ps
+   * - ``func``
+     - FF
+     - 210.400, 210.369 ps
+     - 7.405, 7.405 ps
+     - 682
+     - 0.032 ps
+   * - ``shift``
+     - SS
+     - 894.142, 894.142 ps
+     - 39.755, 39.755 ps
+     - 235
+     - 0.593 ps
+   * - ``shift``
+     - FF
+     - 917.219, 917.219 ps
+     - 14.554, 14.554 ps
+     - 235
+     - 0.325 ps
+
+The ``func`` hold at SS of the hand-off file, 27.742 ps, equals the 27.739 ps
+of ``signoff`` to its rounding. Each difference lies within the check's
+tolerance of 0.1 ps plus the difference between the helper's reference
+register and the hand-off file's.
+
+Against the netlist and its parasitics, every input's setup and hold arc is
+within 0.001 ps, every late clock-to-output within 4.1 ps and every insertion
+arc within 0.1 ps, at all three corners. The wires from the output buffers to
+the pins are longer on the result data than in the release. They reach 16.1 ps
+at SS on ``res_data[22]`` and are at least 6.9 ps on every bit of the sample
+and the tag. ``hreadyout`` and ``hresp`` have 7.4 and 7.9 ps, and no other
+output more than 1.5 ps. A model's clock-to-output table misses up to that
+wire's delay at the texture unit's load. The sign-off derates that the models
+leave out take 4.6 to 26.2 ps of a port's slack, depending on the corner and
+the port. At SS a hold check on a block output sees 10.0 to 17.5 ps more delay
+in the model than the block gives on the ``clk`` outputs, and up to 232.5 ps
+on ``hrdata[0]``, so hold on the outputs is timed flat or with that margin, as
+for the release.
+
+Pins of the derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every pin keeps the release's edge, layer pair, shape and bit order, and
+neighbouring pins still alternate between the two layers of their edge. The
+positions follow the larger core. They were read from the derivative's
+abstract by scripts/lef_pins.py, which prints the pins of an abstract by edge
+and port with their positions and layers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 8 20 22
+
+   * - Edge
+     - Ports
+     - Pins
+     - Position (um)
+     - Layers
+   * - west
+     - ``fill_valid``, ``fill_ready``, ``fill_data``
+     - 130
+     - 59.4 to 122.9
+     - M4 and M6
+   * - west
+     - ``req_valid``, ``req_ready``, ``req_data``
+     - 66
+     - 12.5 to 54.8
+     - M4 and M6
+   * - east
+     - ``res_ready``, ``res_valid``, ``res_data``
+     - 34
+     - 48.1 to 77.2
+     - M4 and M6
+   * - south
+     - ``clk``
+     - 1
+     - 3.2
+     - M5
+   * - south
+     - ``hclk``
+     - 1
+     - 5.1
+     - M7
+   * - south
+     - ``rst_n``
+     - 1
+     - 7.2
+     - M5
+   * - south
+     - ``hresetn``
+     - 1
+     - 9.2
+     - M7
+   * - south
+     - ``hsel``, ``htrans``, ``hwrite``, ``hsize``, ``hready``,
+       ``haddr``, ``hwdata``, ``hrdata``, ``hreadyout``, ``hresp``, in
+       this order from the west
+     - 86
+     - 12.5 to 80.6
+     - M5 and M7
+   * - north
+     - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - 18
+     - 115.7 to 132.8
+     - M5 and M7
+
+The pins on the south and north edges keep the release's positions. The fill
+pins lie 6.5 um further north than the release's, the request pins spread up
+to 54.8 um, and the result pins lie 3.3 um further north.
+scripts/check_floorplan.py passed 60 of 60 items on the finished block, and
+the scan pins lie east of the SRAM row, which ends at x = 109.2 um.
+
+Clocks of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trees are built as in the release, each from an SLVT ``BUFx24`` root
+buffer beside its pin with SLVT ``BUFx12`` buffers, and the clock gates are
+split into 307 SLVT ``ICGx3`` copies beside their registers. ``clk`` clocks
+8,066 registers and the eight SRAM clock pins, and ``hclk`` clocks 45
+registers.
+
+Five registers of the weight generator take a ``BUFx2`` LVT delay cell at
+their clock pin (``u_weights/clock_delay_*``). These are
+``u_weights/weight_x[38]_reg`` to ``u_weights/weight_x[41]_reg`` and
+``u_weights/y_result[41]_reg``, which capture the top bits of the centre tap's
+residual, the deepest logic of the block. The cells delay the capture by about
+21 ps at SS (at the clock tree stage), which the paths that these registers
+launch can spare.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 19 19 20
+
+   * - Clock
+     - Mean arrival at the registers, SS, TT, FF (ps)
+     - Model, SS (ps)
+     - Model, TT (ps)
+     - Model, FF (ps)
+   * - ``clk``
+     - 259.0, 205.0, 175.7
+     - 211.0 to 279.2
+     - 168.9 to 218.8
+     - 145.8 to 185.9
+   * - ``hclk``
+     - 87.8, 68.2, 57.6
+     - 69.7 to 78.1
+     - 55.6 to 62.6
+     - 48.1 to 54.4
+
+As for the release, the mean arrival is the one that ``signoff`` measures and
+the port budgets count from, and the model columns give the rising-edge
+minimum and maximum clock tree path arcs of each model. The mean arrival of
+``clk`` is 11.4 ps later than the release's at SS, so a texture unit that
+balances its tree for one block must balance it again for the other. Each
+clock pin drives one root buffer, 2.6 to 3.1 fF in the models, and the texture
+unit balances its tree against the derivative's models as section Clocks
+describes.
+
+Port budgets of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outside delays and the budgets inside the block are the release's (section
+Port budgets). The slack that the worst port path of each interface has left
+beyond its budget:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Interface
+     - Setup slack at SS
+     - Hold slack at FF
+   * - request (``req_``)
+     - 148.6 ps (``req_valid``)
+     - 23.0 ps (``req_data[35]``)
+   * - fill (``fill_``)
+     - 40.2 ps (``fill_valid``)
+     - 22.2 ps (``fill_data[60]``)
+   * - result (``res_``)
+     - 25.4 ps (``res_ready``)
+     - 39.3 ps (``res_ready``)
+   * - AHB, with ``hresetn``
+     - 718.0 ps (``haddr[2]``)
+     - 27.0 ps (``haddr[0]``)
+   * - scan, functional mode
+     - 82.5 ps (``scan_in[0]``)
+     - 20.4 ps (``scan_in[1]``)
+   * - every port, shift mode
+     - 1,968.0 ps (``haddr[2]``)
+     - 20.4 ps (``scan_in[1]``)
+
+Each figure is the worst path from the interface's inputs or to its outputs,
+found by OpenROAD on the finished database and its extracted parasitics with
+constraints/ read as ``signoff`` reads them, and with the clock gates' SE pins
+held at 0 in shift, as ``make paths`` does. Wherever ``signoff``'s own timing
+reports the same path, the two agree to 0.01 ps.
+
+In every interface an input has the least slack, as in the release. The result
+interface now has the least setup slack, because ``res_ready`` reaches the
+enable of the clock gate of the result FIFO's output word (``_7895_``).
+``fill_valid`` and ``req_valid`` both reach ``req_ready`` through the arbiter.
+The hold slacks are larger than the release's. Every register that captures an
+input is clocked before the mean arrival at FF (by 3.2 to 22.4 ps on its early
+arrival), while the minimum input delay of zero counts from the register
+nearest that mean. ``rst_n`` keeps its bound of one period to the first stage
+of its synchroniser, with 894.1 ps of slack at SS.
+
+Supply and static drop of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid keeps the release's pattern over the larger core. ``VDD`` and ``VSS``
+each have 17 straps on M7, 0.544 um wide at a pitch of 10.8 um, which run
+north from y = 2.15 um to 123.13 um. The first ``VSS`` strap starts at x =
+3.888 um and the first ``VDD`` strap at x = 4.560 um, as in the release. The
+texture unit's grid connects to them from M8 through V7, and nothing of the
+block lies above M7.
+
+``signoff`` computes the drop as for the release, at TT (0.7 V) at the power
+of the testbench's workload, with each net fed at its 17 M7 straps as ideal
+sources. The limit is 3% of the supply on each rail, 21 mV.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 16 13 16 46
+
+   * - Rail
+     - Worst drop
+     - Of 0.7 V
+     - Worst point (um)
+     - Part of the block
+   * - ``VDD``
+     - 5.32 mV
+     - 0.76%
+     - 74.57, 120.69
+     - the channel of the third SRAM pair (banks 2 and 6), at the pair's
+       clock buffer (``sram_clock_2_driver``)
+   * - ``VSS``
+     - 5.51 mV
+     - 0.79%
+     - 74.57, 120.96
+     - the same buffer
+
+Both figures are estimates, because they rest on the SRAMs' assumed power. The
+mean drop over the 67,535 cells and SRAMs is 1.09 mV on ``VDD`` and 1.08 mV on
+``VSS``. The texture unit's budget must hold the sum of its own grid's drop
+and the block's, as for the release.
+
+Power of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff`` computes the power as for the release, at TT in the functional
+mode from the testbench's sustained workload (``test=workload``, which lasts
+6.16 us at the derivative's rate), on the final netlist with the extracted
+parasitics. The activity annotates 100% of the 236,692 pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 32
+
+   * - Group
+     - Power (mW)
+     - Basis
+   * - clock trees and clock gates
+     - 10.60
+     - measured by the run
+   * - sequential cells
+     - 9.16
+     - measured by the run
+   * - combinational cells
+     - 15.47
+     - measured by the run
+   * - SRAMs, from their Liberty view at the workload's activity
+     - 23.87
+     - estimate
+   * - SRAMs, 2 mW for each added by the sign-off configuration
+     - 16.00
+     - estimate
+   * - total
+     - 75.10
+     - estimate
+
+Of the 59.10 mW that the Liberty views give, 45.66 mW is internal, 12.24 mW
+switching and 1.20 mW leakage power. The workload takes 462.8 nJ. At this
+workload the block draws about 107 mA from 0.7 V, and eight units draw about
+601 mW, both estimates. The logic's 35.2 mW is 1.7 times the release's 21.0 mW
+at twice the sample rate.
+
+Scan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+The scan ports and the shift mode are the release's (section Scan and test
+mode). The 8,111 scan flops form eight chains of 1,013 or 1,014 flops. Chain 0
+starts with the 45 ``hclk`` flops and passes to the ``clk`` flops through the
+block's one ``DLLx1`` lockup latch (``scan_lockup_0_45``), clocked by
+``hclk``. Every flop of a chain inverts the shifted value, as in the release.
+``resampler_scan_chains.txt`` among the views is the chain report of the clock
+tree stage (build/flow/lanes12/cts/scan_chains.txt). The shift simulation
+through all eight chains of the finished block passed, and a copy with one
+chain broken failed, as it must.
+
+Throughput and latency of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At ``LANES`` = 12 a request is taken every 36 / ``LANES`` = 3 cycles between
+tile fills. The testbench's workload measured 3.0 cycles a sample, which meets
+the goal of 3.0, and 28 cycles from a request handshake to its ``res_valid``,
+against the limit of 32.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - One unit
+     - Eight units
+   * - samples a second at 943 ps
+     - 353 M
+     - 2.83 G
+   * - share of 4K120 in 4:2:0
+     - 23.7%
+     - 189.4%
+
+Eight units therefore cover 4K120 4:2:0 (1.49 G samples a second) with a
+margin of 1.9 for tile fills and stalls. A tile fill takes 512 cycles plus at
+most 14 cycles of waiting for the gathers already issued, as in the release.
+
+Margins of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 20 28 20
+
+   * - Quantity
+     - Limit or cost
+     - Block
+     - Left
+   * - setup, register to register, SS
+     - 0
+     - +15.4 ps
+     - 15.4 ps
+   * - hold, register to register, FF
+     - 4 to 6 ps (flat timing)
+     - +7.4 ps
+     - 1.4 ps
+   * - hold, SRAM write data, FF
+     - 4 to 6 ps (flat timing)
+     - +8.9 ps (estimate)
+     - 2.9 ps (estimate)
+   * - hold, input ports, FF
+     - minimum input delay 0
+     - +20.4 ps
+     - 20.4 ps of early change
+   * - ``clk`` skew
+     - 80 ps
+     - 66.4 ps
+     - 13.6 ps
+   * - ``hclk`` skew
+     - 80 ps
+     - 6.2 ps
+     - 73.8 ps
+   * - ``clk`` insertion
+     - 350 ps
+     - 309.1 ps
+     - 40.9 ps
+   * - ``hclk`` insertion
+     - 350 ps
+     - 98.2 ps
+     - 251.8 ps
+   * - latency
+     - 32 cycles
+     - 28 cycles
+     - 4 cycles
+   * - ``clk`` port registers against the mean, SS
+     - 47.2 ps
+     - 17.1 ps
+     - 30.1 ps
+   * - ``hclk`` port registers against the mean, SS
+     - 125 ps
+     - 3.1 ps
+     - 121.9 ps
+
+Setup. The worst path at SS runs inside the weight generator, through 27 cells
+from ``u_weights/scaled_carry[0][9]_reg`` to ``u_weights/weight_x[41]_reg``,
+one of the registers with a clock delay cell, and touches no port. The next
+endpoints are bit 40 of the vertical weight (+17.0 ps) and a tap's square
+(+19.4 ps), and the MAC array's worst path has +23.0 ps.
+
+Hold. As for the release, the block must keep at least 6 ps of hold of its own
+for flat timing at the texture unit. The worst register-to-register path at FF
+is a scan link, ``u_weights/sum_reciprocal.base_held[2]_reg`` to the scan
+input of ``u_result_fifo.entries[1][11]_reg``, with +7.4 ps, which leaves 1.4
+ps beyond those 6 ps. The worst SRAM input, ``fill_texels[49]_reg`` to the
+write data of bank 5, has +8.9 ps and leaves 2.9 ps, an estimate on the SRAM's
+typical view. The worst input port at FF, ``scan_in[1]``, has +20.4 ps, and
+the functional inputs at least +22.2 ps (``fill_data[60]``), so an input may
+change up to 20.4 ps before the block's mean clock arrival at FF.
+
+Skew and insertion. flow/clock_report.tcl measures both on the finished block
+as for the release. On ``clk`` the latest sink is
+``u_weights/y_result[41]_reg``, behind its delay cell, at 309.1 ps, and the
+earliest the clock pin of the SRAM of bank 6 at 242.7 ps, a skew of 66.4 ps.
+On ``hclk`` they are 98.2 ps and 92.0 ps.
+
+Latency. The 28 cycles leave 4 of the 32 allowed.
+
+Port registers. The worst ``clk`` port register is
+``u_result_fifo.count[0]_reg`` at 241.9 ps against a mean of 259.0 ps at SS,
+17.1 ps away (14.5 ps at TT and 13.9 ps at FF, both at ``beat_count[3]_reg``).
+The worst ``hclk`` port register, ``u_ahb.read_data[30]_reg``, is 3.1 ps from
+its mean at SS. Each offset is already in the slack of section Port budgets of
+the derivative.
+
+Caveats of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release's caveats (section Caveats) hold for the derivative, with its own
+figures where they differ:
+
+- The worst SRAM paths, estimates on the macro's typical view, have
+  +632.9 ps of setup on the read data (bank 7) and +401.2 ps on the address
+  (bank 4) at SS, and +125.8 ps of hold on the read data at SS. The hold of
+  the write data is given with the margins.
+- The SRAMs make up 39.9 mW of the 75.1 mW on which the power and the static
+  drop rest.
+- Every corner reads the same wire capacitance, 49.7 pF, from the kit's one
+  set of RC rules.
+- The DRC deck of ``signoff`` ran on 50 of the die's 247 windows, in the one
+  draw of this run.
+
+Two points are the derivative's own. Its setup at SS was closed with the five
+clock delay cells of the weight generator, and the first full pass, built
+without them, missed setup by 0.51 ps (run record *First full pass of the
+derivative*), so flat timing and any change of the clock nets at the texture
+unit must keep them. And its register-to-register hold leaves 1.4 ps against
+the 6 ps that flat timing may take, less than the release's 3.6 ps, so hold
+inside the block should be timed flat at the texture unit before the block is
+taken as closed there.

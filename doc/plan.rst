@@ -872,3 +872,56 @@ their leaves as short as the release's. The earliest sinks are still the
 SRAM clock pins and the latest the register file's far entries, so skew is
 the spread between the SRAM taps and the register file, and that is where
 it would be worked if routing takes its margin.
+
+What the layout gave
+~~~~~~~~~~~~~~~~~~~~
+
+The figures below are from the run that signed the derivative off, ``make signoff LANES=12`` in the working build
+with the flow of commit 7d9b1b3 (run record *Closing setup on the derivative*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 34 10
+
+   * - Item
+     - Expected here
+     - Layout
+     - Met
+   * - outline
+     - 187.920 x 125.280 um, 52.6% at the floorplan
+     - as stated, 57.3% after routing
+     - yes
+   * - ``clk`` insertion and skew
+     - 324 to 330 ps, skew the first risk
+     - 309.1 ps and 66.4 ps (limits 350 and 80)
+     - yes
+   * - setup at SS
+     - closed by the release's flow
+     - +15.4 ps, after delay cells at five weight generator registers
+     - with a change
+   * - routing
+     - no overflow, busiest tile 71%
+     - no overflow (16.95% of resources), no marker
+     - yes
+   * - power at the workload, TT
+     - about 106 mW
+     - 75.1 mW (estimate)
+     - lower
+   * - static drop
+     - about 1.35%
+     - 0.79% on VSS, 0.76% on VDD (estimate)
+     - lower
+
+Setup did not close with the release's settings. The same weight generator RTL was mapped 69 ps slower into
+``weight_x[41]`` by the derivative's synthesis, and the horizontal weight registers' clock came 12 ps before the
+vertical ones', so the first pass missed by 0.51 ps. Delay cells at the clock pins of ``weight_x[41:38]`` and
+``y_result[41]``, put in at the tree stage (``CLOCK_DELAY_REGISTERS`` in flow/config_lanes12.mk), gave the residual's
+top bits 21 ps and raised the skew from 55.8 to 66.4 ps, which is still 13.6 ps inside its limit.
+
+Power came out 31 mW under the estimate. The estimate doubled the release's whole power with the sample rate,
+the SRAMs included, but the SRAMs' part is 39.9 mW at both settings, since it is 2 mW each by assumption plus
+what their Liberty view gives for the clock and reads at the workload, and that came out the same. The logic's
+part grew by 1.68 times, from 21.0 to 35.2 mW, and not by 2: the combinational cells grew 1.84 times (8.39 to
+15.47 mW) and the flops 1.71 times (5.34 to 9.16 mW), while the clock trees and gates grew 1.47 times (7.22 to
+10.60 mW) on 10% more sinks (8,082 against 7,343), which points to the gates being open for more of the cycles
+at the higher rate; the split of the clock power by gate was not read. The static drop follows the lower power.

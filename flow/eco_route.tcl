@@ -1,9 +1,4 @@
-# Routing a change on a routed block, for repair stages that add or resize cells after detailed routing.
-# A caller takes eco_route::begin before its change and hands it to eco_route::route after it. The cells that
-# were there before keep their places (they are locked while the new or resized ones are legalised), only the nets
-# whose pins were added, moved or resized lose their wires, and the detailed router is given the database with the
-# rest of its wiring in place, which it keeps (its first iterations route only what has no wires). See
-# runs/eco-route.rst for the run that found why the earlier script met markers in wiring it had not touched.
+# routing a change on a routed block: new and resized cells legalised around the rest, only their nets routed again
 namespace eval eco_route {
   # The global router follows the database from here, so that the change's nets get guides.
   proc begin {} {
@@ -58,7 +53,7 @@ namespace eval eco_route {
   }
 
   # Legalise the new and resized cells around the locked rest, route the nets they touch and write the markers.
-  proc route {placed drc_file} {
+  proc route {placed drc_file {keep_guides 0}} {
     set block [ord::get_db_block]
     set locked {}
     foreach inst [$block getInsts] {
@@ -81,7 +76,7 @@ namespace eval eco_route {
     global_route -end_incremental -allow_congestion
     # Track assignment lays wires along the guides of every net that has them, routed or not, and the detailed
     # router then keeps them beside the nets' own wires, so only the nets routed again keep their guides.
-    if {$::env(ECO_KEEP_GUIDES) eq "0"} {
+    if {!$keep_guides} {
       set routed [lmap net $nets {$net getName}]
       set cleared 0
       foreach net [$block getNets] {

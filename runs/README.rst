@@ -52,6 +52,9 @@ derivative, first pass      12     place      -198.6    -7.54     -4.1       -- 
 derivative, first pass      12     cts        -18.1     -0.05     14.2       --        --     12,623
 derivative, first pass      12     route      -30.6     -0.23     12.9       0         0      12,724
 derivative, first pass      12     eco        -0.5      -0.0005   7.7        0         --     12,724
+derivative, clock delays    12     cts        -5.0      -0.02     14.2       --        --     12,623
+derivative, clock delays    12     route      -26.4     -0.13     12.9       0         0      12,723
+derivative, clock delays    12     eco        15.4      0.0       7.4        0         --     12,723
 ==========================  =====  =========  ========  ========  =========  ========  =====  ==========
 
 Rows from "gates split" on come from runs with the clock gates split beside their registers and, from "gates split,
@@ -61,7 +64,9 @@ the scan chains again on the built clock tree (scan-reorder.rst); its first run 
 failed equivalence. "release run" is ``make signoff`` from a fresh clone of commit 3618d5c, which signed off
 release 1.0 (signoff-runs.rst, section Release run). The two "leaf" runs order the flops within each leaf
 differently and were not kept (scan-reorder.rst); the nearer-end run was stopped after global route. "derivative,
-first pass" is ``LANES`` = 12 on commit f560b9e's flow (placement-lanes12.rst, signoff-lanes12.rst). The eco rows
+first pass" is ``LANES`` = 12 on commit f560b9e's flow (placement-lanes12.rst, signoff-lanes12.rst), and
+"derivative, clock delays" the same with the delay cells of commit 7d9b1b3 at five weight generator registers, built
+from the tree stage on in the working build (closure-lanes12.rst); its placement is the first pass's. The eco rows
 give the flow's own extraction of the routed block, before and after the repair stage. The route row of a run gives
 the figures after repair on global route.
 
@@ -75,7 +80,9 @@ figures are those after repair on global route. The finish row uses the flow's o
 
 runs/signoff.csv holds the main figures of the run with the chains ordered on the tree, written from the working
 build at commit 1d4e0b5 by ``signoff run signoff/resampler.toml --record``. The clean-checkout run at commit 130ff13
-and the release run at commit 3618d5c gave the same figures. Every later sign-off run holds its figures to them within 2%. The power figure rests on the
+and the release run at commit 3618d5c gave the same figures. Every later sign-off run holds its figures to them within 2%. The derivative's rows
+(``resampler_lanes12``) were written from the working build of the "derivative, clock delays" run (flow of commit 7d9b1b3, rows
+committed in 9f2a1ae) by ``signoff run signoff/resampler_lanes12.toml --record``, which gave SIGNOFF PASS. The power figure rests on the
 SRAMs' assumed power and is an estimate, and the setup and hold figures are on paths that touch no SRAM, so they are
 measured by the run.
 
@@ -104,7 +111,11 @@ Records
 - synth-lanes12.rst: the derivative's synthesis at ``LANES`` = 12 by module, beside the release and the trial, and
   its outline.
 - placement-lanes12.rst: the derivative's placement, congestion map and clock tree, judged before routing.
+- closure-lanes12.rst: where the derivative lost its setup time against the release, the clock delay cells that
+  closed it, and the run that signed it off.
+- eco-route.rst: why a change routed on the routed block met markers in wiring it had not touched, and the
+  procedure that routes only the change.
 - signoff-lanes12.rst: the derivative's first full pass, its whole sign-off runs, own checks, power and drop.
-- worst-paths-lanes12.rst: ``make paths LANES=12`` on the derivative's first pass.
+- worst-paths-lanes12.rst: ``make paths LANES=12`` on the derivative's signed-off block.
 - worst-paths.rst: the worst setup and hold endpoints of the finished block in both modes, with their units,
   written by ``make paths``, and their agreement with the sign-off reports.

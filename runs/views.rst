@@ -157,3 +157,37 @@ build above, since the block is the same: the hand-off constraints within 0.036 
 0.001 ps, every late clock-to-output within 2.6 ps and every insertion delay within 0.1 ps of the netlist. The
 slowest late clock-to-output is 718.6 ps at SS, 517.4 ps at TT and 405.4 ps at FF, against 732.8, 526.8 and
 412.2 ps in the models written with the output load in.
+
+Derivative at LANES = 12
+------------------------
+
+``make views LANES=12 -j2`` in the working build of the run that signed the derivative off (flow of commit
+7d9b1b3, runs/closure-lanes12.rst) wrote the views under build/flow/lanes12/views/ from its finished block in
+about 8 minutes, and scripts/check_views.py passed 105 of 105 items. The ports are the release's, so the files
+and checks are the same. The chain report lists 8 chains of 1,013 to 1,014 flops, all 8,111 scan flops of the
+netlist, and its one lockup latch.
+
+======================  ========  ====================================================================
+View                    Size      Contents
+======================  ========  ====================================================================
+resampler.lef           52 KB     SIZE 187.92 BY 125.28, 338 signal pins, VDD and VSS
+resampler_SS.lib        191 KB    338 pins
+resampler.v             13.0 MB   338 ports, no fillers or taps
+resampler_pg.v          14.9 MB   as above, with VDD and VSS
+resampler.spef          101.2 MB  the finish stage's extraction
+resampler.gds           106.6 MB  top structure ``resampler``
+======================  ========  ====================================================================
+
+==========  ===================  ===================
+Corner      clk insertion (ps)   hclk insertion (ps)
+==========  ===================  ===================
+SS          227.0 to 304.2       77.7 to 86.0
+TT          178.3 to 231.9       58.5 to 65.5
+FF          152.1 to 193.7       48.8 to 55.3
+==========  ===================  ===================
+
+Every input's setup and hold arc lies within 0.001 ps of the netlist's timing and every late clock-to-output
+within 4.1 ps (``res_data[16]``, the pin wire's delay), at each corner. The hand-off constraints gave the same
+worst slacks as the sign-off constraints in ``func`` (setup 15.385 ps at SS, hold 7.405 ps at FF) and in
+``shift``, with the largest endpoint difference 0.121 ps in ``func`` and 0.593 ps in ``shift``. The same is not
+checked as for the release: the hand-off constraints at TT and the views in a texture-unit top.

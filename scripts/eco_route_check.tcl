@@ -1,7 +1,7 @@
 # one change routed on a routed block, with the DEF written before and after it
 source flow/load.tcl
 source flow/eco_route.tcl
-set_thread_count 4
+set_thread_count $::env(ECO_THREADS)
 set out $::env(OUT_DIR)
 set block [ord::get_db_block]
 set method [expr {[info exists ::env(ECO_METHOD)] ? $::env(ECO_METHOD) : "eco_route"}]
@@ -30,7 +30,7 @@ if {$method eq "plain"} {
   global_route -end_incremental
   detailed_route -output_drc $out/drc.rpt -droute_end_iter $::env(DRT_END_ITER) -verbose 1
 } elseif {$method eq "eco_route"} {
-  eco_route::route $placed $out/drc.rpt
+  eco_route::route $placed $out/drc.rpt $::env(ECO_KEEP_GUIDES)
 } else {
   error "eco_route_check: ECO_METHOD is eco_route or plain, not $method"
 }

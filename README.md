@@ -84,36 +84,51 @@ Open or not checked, with the reason:
 - The `rtl` check of `signoff` rests 81 of 22,887 compare points on 20,000 random cycles rather than a proof.
 - Capture mode is not timed and no test patterns exist.
 
-## Derivative at LANES = 12 (not signed off)
+## Derivative at LANES = 12
 
 `resampler_lanes12` is the frozen RTL at `LANES` = 12, which takes one request every 3 cycles, so that eight
 units give 2.83 G samples a second and cover 4K120 4:2:0. It shares the release's clocks, modes, ports,
 constraints and port budgets, and has its own outline and layout (doc/plan.rst, section Derivative at LANES = 12).
-It is **not signed off**. Its first full pass, `make signoff LANES=12` in the working build at commit a8a82c4,
-gave SIGNOFF FAIL with 27 checks passed, failing slack (one setup endpoint at -0.51 ps) and record (no recorded
-row yet). A second whole `signoff run`, with both listed in signoff/pending, gave SIGNOFF OPEN, and every own check
-passed (runs/signoff-lanes12.rst). Every figure below is from that pass; power and drop are *estimates*, as in the
-release.
+Its flow adds one setting to the release's: a delay cell at the clock pins of five weight generator registers,
+put in at the tree stage, which closed the first pass's setup miss (runs/closure-lanes12.rst). `make signoff
+LANES=12` in the working build with the flow of commit 7d9b1b3, followed by `signoff run
+signoff/resampler_lanes12.toml --record`, gave SIGNOFF PASS (28 checks) and every own check passed; the figures
+below are from that run, and power and drop are *estimates*, as in the release.
 
 | Target | Specification | Measured | Status | Run |
 |---|---|---|---|---|
-| Main clock, setup at SS, routed | 943 ps, slack >= 0 | -0.51 ps, 1 of 16,851 endpoints, in the weight generator | open, pending | `signoff` slack |
-| Hold at FF and in shift, routed | slack >= 0 | +7.7 ps | met | `signoff` slack |
+| Main clock, setup at SS, routed | 943 ps, slack >= 0 | +15.4 ps, at `u_weights/weight_x[41]_reg` | met | `signoff` slack |
+| Hold at FF and in shift, routed | slack >= 0 | +7.4 ps | met | `signoff` slack |
 | Throughput | goal at most 3.0 cycles a sample | 3.0 | met | bench test=workload |
 | Latency | at most 32 cycles | 28 cycles | met | bench test=workload |
-| Size | under the 100,000-cell ceiling | 60,516 synthesised, 67,538 placed | met | `signoff` size |
-| Outline | 3:2 at 52% starting utilisation, stated before placement | die 187.92 x 125.28 um (23,542.6 um2), core 183.6 x 120.96 um, 52.6% | met; the die-area goal is not yet in the limits | scripts/check_floorplan.py |
+| Size | under the 100,000-cell ceiling | 60,516 synthesised, 67,527 placed | met | `signoff` size |
+| Outline | goal: die at most 23,542.7 um2 | die 187.92 x 125.28 um (23,542.6 um2), core 183.6 x 120.96 um, 52.6% at the floorplan | met | `signoff` goals, scripts/check_floorplan.py |
 | Pins, macros, keep-outs, layers, chains | as the plan gives | 60 of 60 | met | scripts/check_floorplan.py |
-| Clock insertion and skew, `clk` | 350 ps, 80 ps | 299.3 ps, 55.8 ps | met | flow/clock_report.tcl |
-| Clock insertion and skew, `hclk` | 350 ps, 80 ps | 98.3 ps, 6.2 ps | met | same |
-| SLVT share | at most 35% of cells | 4.3% | met | scripts/check_vt.py |
+| Clock insertion and skew, `clk` | 350 ps, 80 ps | 309.1 ps, 66.4 ps | met | flow/clock_report.tcl |
+| Clock insertion and skew, `hclk` | 350 ps, 80 ps | 98.2 ps, 6.2 ps | met | same |
+| SLVT share | at most 35% of cells | 4.3% (2,929 of 67,486 cells) | met | scripts/check_vt.py |
 | Scan | eight balanced chains | 8 chains of 1,013 to 1,014 flops, one lockup latch; shift simulation passes | met | tests/scan |
-| Routing, DRC, LVS, equivalence, gatesim | clean | pass (DRC on 50 of 247 windows) | met | `signoff` |
+| Routing | no overflow, no router markers | 0 overflow (16.95% of resources), 0 markers | met | route stage |
+| DRC, LVS, routing, equivalence, crossings, gatesim | clean | pass (DRC on 50 of 247 windows) | met | `signoff` |
 | Power at the workload | recorded | 75.1 mW at TT, 39.9 mW of it the SRAMs (*estimate*) | recorded | `signoff` power |
-| Static IR drop | at most 3% per rail | VDD 0.76%, VSS 0.79% (*estimate*) | met | `signoff` ir |
-| Testbench, coverage, mutants | as the release | pass; mutants 29 of 30 and 20 of 20 with the rows testbench (tests/rows) | met | `signoff` |
-| Sign-off record | within 2% of runs/signoff.csv | no row yet | open, pending | `signoff` record |
-| Hand-off views | as the release | not written yet | open | |
+| Static IR drop | at most 3% per rail | VDD 5.32 mV (0.76%), VSS 5.51 mV (0.79%) (*estimate*) | met | `signoff` ir |
+| Testbench, coverage, mutants | as the release | pass, 100% lines and branches, mutants 29 of 30 and 20 of 20 with the rows testbench (tests/rows) | met | `signoff` |
+| Sign-off record | within 2% of runs/signoff.csv | 15 figures recorded from this run | met | `signoff` record |
+| Hand-off views | as the release | 105 of 105 view checks | met | `make views LANES=12` (runs/views.rst) |
+
+`make views LANES=12` writes the same files as the release's under build/flow/lanes12/views/, and
+doc/integration.rst, section Derivative at LANES = 12, gives its pins, clocks, budgets, supply, power and scan.
+
+Open or not checked, with the reason:
+
+- The DRC deck of `signoff` ran on 50 of the die's 247 windows.
+- The SRAM has one typical view, so figures on SRAM paths, the power and the static drop are estimates, as in the
+  release.
+- The timing models carry no derates and one (late) clock-to-output per arc, as in the release; the views have
+  not been read into a texture-unit top.
+- The clock skew rose from 55.8 to 66.4 ps with the delay cells, 13.6 ps inside its limit.
+- The ECO route procedure (flow/eco_route.tcl) is not used by any stage (runs/eco-route.rst).
+- A hand-off check at TT was not run.
 
 ## Tools
 
@@ -135,7 +150,8 @@ It runs the release's testbench, coverage and mutants under `signoff`, takes the
 floorplan, power grid, scan insertion and placement, checks constraints, macros and supplies on the placed
 database, runs `signoff run --early` on it and holds it to the floorplan and scan targets. It then runs the
 derivative's lock, design and bench checks and takes the derivative through the same stages and checks. It took
-18 minutes on a clean clone at commit 5767cab, and 24 at df5b06a with a routing run sharing the machine. Routing, extraction and the whole `signoff` run take about two
+18 minutes on a clean clone at commit 5767cab, 24 at df5b06a with a routing run sharing the machine, and 14 at
+7d9b1b3 beside a detailed route. Routing, extraction and the whole `signoff` run take about two
 hours a configuration, so they run under `make signoff` and `make signoff LANES=12` and not in CI, and the
 derivative's coverage and mutants, which need only the sources, run in its whole `signoff` run.
 
@@ -153,6 +169,10 @@ the netlist and SPEF. `make paths` writes the worst setup and hold endpoints of 
 unit, and `make picture` the placement and routed pictures under runs/. `make place-paths` and
 `make place-congestion` read a placed database before the tree is built, the setup by unit and the register
 file's read paths, and the routing demand by tile after a global route (runs/congestion*.png).
+`make path-budget` splits one setup path of a stage's database into its clocks, cell delay, wire delay and placed
+distance (FROM, TO, BUDGET_DB), and `make synth-paths` times named pins on the synthesised netlist. `make
+eco-route-check` routes one change (a delay cell at a register's clock pin) on the routed block with
+flow/eco_route.tcl and compares every other net's wiring before and after it (scripts/wire_compare.py).
 `make signoff` rebuilds the layout, runs `signoff run signoff/resampler.toml`, and then the project's own checks
 of what `signoff` does not measure, each logged under build/signoff/own/: the scan shift simulation of the
 finished block (tests/scan), the four-state simulation after reset (tests/xcheck, on the synthesised and on the
