@@ -867,7 +867,10 @@ off, with the flow of commit 7d9b1b3 in the working build (run record
 signoff/resampler_lanes12.toml --record`` on the same build, which gave
 SIGNOFF PASS with 28 checks passed, and ``make views LANES=12`` and ``make
 paths LANES=12`` on the same finished block. Every one of the project's own
-checks passed.
+checks passed. The release 1.1 run, from a fresh clone of commit
+9f2a1ae, rebuilt the same finished block byte for byte and gave the same
+figures (run record *Sign-off of the routed block*, section Release 1.1
+runs).
 
 A figure on a path that starts or ends at an SRAM rests on the macro's one
 typical view, and the power and the static drop rest on the assumed SRAM

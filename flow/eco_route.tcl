@@ -71,11 +71,10 @@ namespace eval eco_route {
     set nets [changed_nets $placed]
     unroute $nets
     puts [format "eco_route: %d instances new or changed, %d nets routed again" [llength $insts] [llength $nets]]
-    # The incremental global route takes in every net that crosses an overflowing tile unless congestion is allowed,
-    # and a net it routes again loses its detailed wires too.
+    # congestion allowed, so that nets crossing a full tile are not taken in with the change
     global_route -end_incremental -allow_congestion
-    # Track assignment lays wires along the guides of every net that has them, routed or not, and the detailed
-    # router then keeps them beside the nets' own wires, so only the nets routed again keep their guides.
+    # Every net keeps its guides from the route stage, and track assignment would run on all of them, so only the
+    # nets routed again keep theirs.
     if {!$keep_guides} {
       set routed [lmap net $nets {$net getName}]
       set cleared 0

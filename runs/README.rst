@@ -82,7 +82,10 @@ runs/signoff.csv holds the main figures of the run with the chains ordered on th
 build at commit 1d4e0b5 by ``signoff run signoff/resampler.toml --record``. The clean-checkout run at commit 130ff13
 and the release run at commit 3618d5c gave the same figures. Every later sign-off run holds its figures to them within 2%. The derivative's rows
 (``resampler_lanes12``) were written from the working build of the "derivative, clock delays" run (flow of commit 7d9b1b3, rows
-committed in 9f2a1ae) by ``signoff run signoff/resampler_lanes12.toml --record``, which gave SIGNOFF PASS. The power figure rests on the
+committed in 9f2a1ae) by ``signoff run signoff/resampler_lanes12.toml --record``, which gave SIGNOFF PASS. The release 1.1 run,
+``make signoff LANES=12``, ``make views LANES=12`` and ``signoff run --release`` from a fresh clone of commit
+9f2a1ae beside ``make signoff`` from another, passed all three with the same figures (signoff-runs.rst, section
+Release 1.1 runs); its stage figures equal the "derivative, clock delays" rows above. The power figure rests on the
 SRAMs' assumed power and is an estimate, and the setup and hold figures are on paths that touch no SRAM, so they are
 measured by the run.
 

@@ -206,3 +206,53 @@ and every own check passed (scan, xcheck, floorplan, clock, vt). Its synthesised
 finished DEF equals the working release build's byte for byte (the SPEF and GDS differ only in their date
 stamps), and its figures are the release run's: setup +12.961 ps, hold +6.71 ps, 8,341.1 um2 of cells, 252,455
 um of wire, ``clk`` 311.0 ps and 71.7 ps, 60.86 mW. ``record`` passed, 17 of 17 items.
+
+Release 1.1 runs
+----------------
+
+Release 1.1 is commit 9f2a1ae, on which the derivative was recorded. Its three runs were made from fresh clones of
+that commit, each with an empty build folder and an empty HOME, side by side on the machine's 15 cores at eight
+threads a run; both detailed routes ran at the same time, with 43 GB of the 47 GB in use at their peak.
+
+Release 1.0's configuration, ``make signoff`` in the first clone, rebuilt the release from synthesis to GDS in 87
+minutes and gave::
+
+    SIGNOFF PASS resampler: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    own check scan: pass
+    own check xcheck: pass
+    own check floorplan: pass
+    own check clock: pass
+    own check vt: pass
+
+with the release's figures: the synthesised netlist's sha256 is ece71992...b4ade1a393 again, the stages read
+-4.2, -12.4 and +13.0 ps as in the release run, and the sign-off gave setup +12.961 ps, hold +6.71 ps, 8,341.1
+um2 of cells, 252,455 um of wire, ``clk`` 311.0 ps of insertion and 71.7 ps of skew and 60.86 mW, with
+``record`` passing against runs/signoff.csv. The tree stage's new delay-cell step names no register for the
+release, and the release's tree stage wrote the same database as before it, byte for byte, in the working build.
+
+The derivative's configuration, ``make signoff LANES=12`` in the second clone, rebuilt it from synthesis to GDS in
+104 minutes beside the first and gave::
+
+    SIGNOFF PASS resampler_lanes12: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    own check scan: pass
+    own check xcheck: pass
+    own check floorplan: pass
+    own check clock: pass
+    own check vt: pass
+
+Its synthesised netlist and its finished DEF equal those of the working build that recorded the derivative
+(runs/closure-lanes12.rst) byte for byte, and ``record`` passed against the rows written from that build: setup
++15.385 ps, hold +7.405 ps, 67,527 placed cells, 306,496 um of wire, 75.10 mW, 3.0 cycles a sample and 28 cycles
+of latency, ``clk`` 309.1 ps of insertion and 66.4 ps of skew.
+
+``make views LANES=12`` in the same clone wrote the derivative's views in 12 minutes and
+scripts/check_views.py passed 105 of 105 items; the abstract and the three timing models equal the working
+build's (runs/views.rst, section Derivative at LANES = 12), the models apart from their date lines. Then
+``signoff run signoff/resampler_lanes12.toml --release --out build/signoff/release_lanes12`` on the same build,
+with signoff/pending and tb/pending empty, gave in 16 minutes::
+
+    SIGNOFF PASS resampler_lanes12: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its notes are those of the whole run, among them the DRC deck's sample of 50 of the die's 247 windows and the
+SRAMs' assumed power under the power and drop figures. The two ``make signoff`` runs took 87 and 104 minutes side
+by side.

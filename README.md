@@ -84,6 +84,24 @@ Open or not checked, with the reason:
 - The `rtl` check of `signoff` rests 81 of 22,887 compare points on 20,000 random cycles rather than a proof.
 - Capture mode is not timed and no test patterns exist.
 
+## Release 1.1
+
+Release 1.1 is commit 9f2a1ae: the derivative `resampler_lanes12` signed off, with release 1.0 unchanged beside
+it. Its runs were made from fresh clones of that commit with an empty build folder and an empty HOME
+(runs/signoff-runs.rst, section Release 1.1 runs):
+
+- `make signoff LANES=12` gave SIGNOFF PASS (29 checks, `record` among them) and every own check passed, with a
+  finished DEF equal byte for byte to the working build's that recorded the derivative;
+- `make views LANES=12` in the same clone passed 105 of 105 view checks, and `signoff run
+  signoff/resampler_lanes12.toml --release` on that build gave SIGNOFF PASS (29 checks);
+- `make signoff` in a second clone gave SIGNOFF PASS (29 checks) and every own check passed, with release 1.0's
+  synthesised netlist and figures.
+
+signoff/pending and tb/pending are empty at that commit. The derivative's views are written by `make views
+LANES=12` under build/flow/lanes12/views/, and its integration notes are doc/integration.rst, section Derivative
+at LANES = 12. Commits after 9f2a1ae add records, documents and the project's own scripts, and change no flow stage; one makes
+the own clock check log the report it reads.
+
 ## Derivative at LANES = 12
 
 `resampler_lanes12` is the frozen RTL at `LANES` = 12, which takes one request every 3 cycles, so that eight
@@ -93,7 +111,8 @@ Its flow adds one setting to the release's: a delay cell at the clock pins of fi
 put in at the tree stage, which closed the first pass's setup miss (runs/closure-lanes12.rst). `make signoff
 LANES=12` in the working build with the flow of commit 7d9b1b3, followed by `signoff run
 signoff/resampler_lanes12.toml --record`, gave SIGNOFF PASS (28 checks) and every own check passed; the figures
-below are from that run, and power and drop are *estimates*, as in the release.
+below are from that run, the release 1.1 run from a fresh clone of 9f2a1ae gave the same, and power and drop are
+*estimates*, as in the release.
 
 | Target | Specification | Measured | Status | Run |
 |---|---|---|---|---|
@@ -127,7 +146,9 @@ Open or not checked, with the reason:
 - The timing models carry no derates and one (late) clock-to-output per arc, as in the release; the views have
   not been read into a texture-unit top.
 - The clock skew rose from 55.8 to 66.4 ps with the delay cells, 13.6 ps inside its limit.
-- The ECO route procedure (flow/eco_route.tcl) is not used by any stage (runs/eco-route.rst).
+- Routing a change on the routed block: the detailed router reads 1,573 markers at the clock gates' non-default
+  rule nets in the routed database given back to it unchanged, so flow/eco_route.tcl does not yet route clean and
+  no stage uses it (runs/eco-route.rst).
 - A hand-off check at TT was not run.
 
 ## Tools
