@@ -145,6 +145,10 @@ stands.
 Left open
 ---------
 
+The items below stood after this pass. The setup miss and the record were closed by the clock delay cells of
+commit 7d9b1b3 and the run recorded in closure-lanes12.rst, and the views were written at release 1.1
+(views.rst); the markers met by the delay cell's route are explained in eco-route.rst.
+
 - The setup miss of 0.51 ps, listed in signoff/pending with its endpoint.
   The clock delay cell above would clear it once its detailed route on the
   routed database is made to converge, or the same cell can go in at the
