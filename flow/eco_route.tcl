@@ -75,8 +75,8 @@ namespace eval eco_route {
     global_route -end_incremental -allow_congestion
     # Every net keeps its guides from the route stage, and track assignment would run on all of them, so only the
     # nets routed again keep theirs.
+    set routed [lmap net $nets {$net getName}]
     if {!$keep_guides} {
-      set routed [lmap net $nets {$net getName}]
       set cleared 0
       foreach net [$block getNets] {
         if {[lsearch -exact $routed [$net getName]] < 0 && [llength [$net getGuides]]} {
@@ -86,6 +86,17 @@ namespace eval eco_route {
       }
       puts "eco_route: guides taken off $cleared nets that keep their wires"
     }
+    # The route stage writes a clock net's pin stubs as TAPER segments of its non-default rule, and the detailed
+    # router reads them back under the full rule, which gives spacing markers at every clock gate; the nets that
+    # keep their wires therefore lose the rule for this route.
+    set released 0
+    foreach net [$block getNets] {
+      if {[$net getNonDefaultRule] ne "NULL" && [lsearch -exact $routed [$net getName]] < 0} {
+        $net setNonDefaultRule NULL
+        incr released
+      }
+    }
+    puts "eco_route: non-default rules taken off $released nets that keep their wires"
     detailed_route -output_drc $drc_file -droute_end_iter 64 -verbose 1
     global_connect
   }

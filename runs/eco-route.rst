@@ -19,10 +19,12 @@ Run                                         Changed nets  Track assignment (wire
 earlier script's steps, one delay cell      2             277,061 and 192,792         1,578
 flow/eco_route.tcl, one delay cell          2             23 and 17                   1,578
 no change, database given back as it is     0             277,057 and 192,787         1,573
+flow/eco_route.tcl with rules released      2             23 and 17                   5, then 0
 ==========================================  ============  ==========================  ====================
 
-Track assignment gives its vertical and horizontal wires. The second run took the guides off every net but the
-two it routed again.
+Track assignment gives its vertical and horizontal wires. The second and fourth runs took the guides off every
+net but the two they routed again, and the fourth also took the non-default rules off the nets that keep their
+wires (see below).
 
 The earlier script's legalisation moved no cell but the new one (0.4 um of displacement in all), and the markers
 do not follow the change, the guides, the locking or the global route: the database given back to the router with
@@ -46,20 +48,57 @@ from the database than when it has just routed them. The smallest case found is 
 database, read back, and ``detailed_route -droute_end_iter 0`` with no change (``make eco-route-check LANES=12
 ECO_METHOD=plain ECO_CHANGE=none ECO_END_ITER=0``). A case smaller than the block was not built.
 
-The router treats a net that has wires as routed and leaves it alone in its first three iterations. From the
-fourth on it rips up the nets that carry markers, so a longer run would have rerouted these clock nets and their
-neighbours: that is why the earlier run looked as if it routed everything again, and why it did not converge in
-its first two iterations. The ``signoff`` DRC deck passed on the finished block; those markers are the
-router's own reading and were not compared with the deck window by window.
+The no-change run also wrote its DEF after the first iteration, and scripts/wire_compare.py found 619 nets with
+changed wiring, exactly the 619 nets of the block that carry a non-default rule, and no instance moved. Every
+one differs in the same way: the route stage wrote the pin stubs of these nets as ``TAPER`` segments (drawn at
+the default rule beside the pins), and the router wrote them back as plain segments of the net's rule::
+
+    before  + ROUTED M2 TAPER ( 62181 64989 ) ( 62316 * ) NEW M2 ( 62316 64989 ) ( 62433 * ) ... NEW M1 TAPER ( 62181 64989 ) VIA12 ...
+    after   + ROUTED M2 ( 62181 64989 ) ( 62316 * ) NEW M2 ( 62316 64989 ) ( 62433 * ) ... NEW M1 ( 62181 64989 ) VIA12 ...
+
+With the ``TAPER`` marks left out of the comparison (``--ignore-taper``), all 67,471 nets keep their shapes. So
+the installed router reads a tapered pin stub of a non-default-rule net back under the full rule (double spacing
+on ASAP7), and the stubs beside the clock gates' pins and the rails then break it: these are the markers. The
+flow's part is only that the tree builder gives its nets those rules. The router treats a net that has wires as
+routed and leaves it alone in its first three iterations; from the fourth on it rips up the nets that carry
+markers, so a longer run would have rerouted these clock nets and their neighbours, which is why the earlier run
+looked as if it routed everything again and did not converge in its first two iterations.
+
+The mend
+--------
+
+flow/eco_route.tcl gives a repair stage three steps around its change: ``eco_route::begin`` before it, which
+starts the incremental global route and notes every instance's master, place and orientation; the change itself;
+and ``eco_route::route``, which locks every earlier cell while the detailed placer legalises the new ones, takes
+the wires off the nets of new, moved or resized instances, ends the incremental global route with congestion
+allowed, takes the guides off every other net, takes the non-default rules off the nets that keep their wires,
+and runs the detailed router.
+
+With one delay cell at ``weight_x[37]_reg``, the router ended its first iteration with 5 markers and its second
+with none, in 811 s for the whole check at eight threads (22.0 GB at its peak), and the comparison of the DEF
+before and after gave::
+
+    wire_compare: instances added: 1, 0 of them outside the ECO
+      u_weights/eco_check_delay8669
+    wire_compare: instances moved or resized: 0, 0 of them outside the ECO
+    wire_compare: nets added: 1, 0 of them outside the ECO
+      u_weights/eco_check_delay_net8651
+    wire_compare: nets with changed wiring: 1, 0 of them outside the ECO
+      clknet_3_7__leaf_u_weights/_28602_
+    wire_compare: 67470 of 67471 nets keep their wiring
+    wire_compare: pass
+
+The inserted cell is routed with no marker and every other net keeps its shapes. The comparison leaves out the
+``TAPER`` marks: compared with them, the 619 non-default-rule nets differ as in the no-change run, since they are
+written back without their rule. Their shapes are unchanged, so extraction and the layout are not affected, but
+the database no longer records which clock nets were built to the wider rule.
 
 What stands
 -----------
 
-flow/eco_route.tcl keeps what these runs showed to be sound: the earlier cells are locked while the new ones are
-legalised, only the nets of new, moved or resized instances lose their wires, and only those nets keep their
-guides, which cuts track assignment from about 470,000 wires to 40. It does not yet give a clean route, because
-the router's markers on the read-back clock nets remain, and no stage uses it. Its wire comparison was not
-reached in any run: each run was stopped after its first iteration, to leave memory to the release runs beside
-it, so the count of untouched nets that later iterations would rewire was not measured. The next step to try is
-to take the non-default rules off the clock nets that keep their wires before the detailed route
-(``setNonDefaultRule NULL``), and to read which rule the markers break with the router's debug output.
+No stage uses flow/eco_route.tcl yet; the repair stage stays with threshold swaps, since the derivative and the
+release close without it. The procedure was run on this one change and block. A DRC of the changed block by
+``signoff`` was not run, and the markers of the earlier runs were not compared with the sign-off deck window by
+window. The first three runs were stopped after their first iteration to leave memory to the release runs, each
+detailed-router session holding about 21.5 GB on this block since the router reads the whole block even to route
+two nets.

@@ -11,6 +11,8 @@ import fnmatch
 import re
 import sys
 
+IGNORE_TAPER = False
+
 
 def sections(path):
     """Return {instance: placement text} and {net: routing text} of a DEF file."""
@@ -39,6 +41,7 @@ def sections(path):
                 if not match:
                     raise ValueError(f"{path}: can't parse entry {text[:80]}")
                 name, body = match.groups()
+                name = name.replace("\\", "")
                 if section is components:
                     # placement only: the master and the placed point and orientation
                     placed = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", body)
@@ -47,6 +50,8 @@ def sections(path):
                     # the routing alone, without the connections
                     routing = body.find("+ ROUTED")
                     section[name] = body[routing:] if routing >= 0 else ""
+                    if IGNORE_TAPER:
+                        section[name] = re.sub(r" TAPER\b", "", section[name])
     if not components or not nets:
         raise ValueError(f"{path}: no COMPONENTS or no NETS section")
     return components, nets
@@ -63,7 +68,11 @@ def main():
     parser.add_argument("--allow-net", action="append", default=[])
     parser.add_argument("--allow-inst", action="append", default=[])
     parser.add_argument("--show", type=int, default=20, help="names listed for each kind of change")
+    parser.add_argument("--ignore-taper", action="store_true",
+                        help="compare the shapes alone, without the TAPER marks of non-default-rule nets")
     args = parser.parse_args()
+    global IGNORE_TAPER
+    IGNORE_TAPER = args.ignore_taper
 
     components_before, nets_before = sections(args.before)
     components_after, nets_after = sections(args.after)

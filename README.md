@@ -146,9 +146,11 @@ Open or not checked, with the reason:
 - The timing models carry no derates and one (late) clock-to-output per arc, as in the release; the views have
   not been read into a texture-unit top.
 - The clock skew rose from 55.8 to 66.4 ps with the delay cells, 13.6 ps inside its limit.
-- Routing a change on the routed block: the detailed router reads 1,573 markers at the clock gates' non-default
-  rule nets in the routed database given back to it unchanged, so flow/eco_route.tcl does not yet route clean and
-  no stage uses it (runs/eco-route.rst).
+- Routing a change on the routed block: the installed detailed router reads the tapered pin stubs of the clock
+  tree's non-default-rule nets back under the full rule (1,573 markers with no change at all). flow/eco_route.tcl
+  releases those rules on the nets that keep their wires and routed one inserted cell with no marker and every
+  other net's shapes unchanged, but no stage uses it yet, and the changed block was not signed off
+  (runs/eco-route.rst).
 - A hand-off check at TT was not run.
 
 ## Tools
