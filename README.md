@@ -174,7 +174,8 @@ floorplan, power grid, scan insertion and placement, checks constraints, macros 
 database, runs `signoff run --early` on it and holds it to the floorplan and scan targets. It then runs the
 derivative's lock, design and bench checks and takes the derivative through the same stages and checks. It took
 18 minutes on a clean clone at commit 5767cab, 24 at df5b06a with a routing run sharing the machine, 14 at
-7d9b1b3 beside a detailed route, and 20 at ed56595 beside the release runs. Routing, extraction and the whole `signoff` run take about two
+7d9b1b3 beside a detailed route, 20 at ed56595 beside the release runs, and 16
+at 010afd5. Routing, extraction and the whole `signoff` run take about two
 hours a configuration, so they run under `make signoff` and `make signoff LANES=12` and not in CI, and the
 derivative's coverage and mutants, which need only the sources, run in its whole `signoff` run.
 
