@@ -240,12 +240,11 @@ ECO_CHANGE ?= clock_delay
 ECO_METHOD ?= eco_route
 ECO_REGISTER ?= u_weights/weight_x[41]_reg
 ECO_END_ITER ?= 64
-ECO_KEEP_GUIDES ?= 0
 ECO_THREADS ?= 4
-ECO_CHECK = $(BUILD)/eco_check/$(ECO_METHOD)_$(ECO_CHANGE)$(if $(filter 1,$(ECO_KEEP_GUIDES)),_guides)
+ECO_CHECK = $(BUILD)/eco_check/$(ECO_METHOD)_$(ECO_CHANGE)
 eco-route-check: | $(SLOW_LIBS) $(FAST_LIBS) $(DRIVER_SLOW_LIB) $(DRIVER_FAST_LIB)
 	@mkdir -p $(ECO_CHECK)
-	$(call run_logged,IN_DB=$(ECO_CHECK_DB) OUT_DIR=$(ECO_CHECK) ECO_CHANGE=$(ECO_CHANGE) ECO_METHOD=$(ECO_METHOD) ECO_KEEP_GUIDES=$(ECO_KEEP_GUIDES) ECO_THREADS=$(ECO_THREADS) ECO_REGISTER='$(ECO_REGISTER)' DRT_END_ITER=$(ECO_END_ITER) CLOCK_TREE_BUILT=1 $(OPENROAD) scripts/eco_route_check.tcl,$(ECO_CHECK)/eco.log)
+	$(call run_logged,IN_DB=$(ECO_CHECK_DB) OUT_DIR=$(ECO_CHECK) ECO_CHANGE=$(ECO_CHANGE) ECO_METHOD=$(ECO_METHOD) ECO_THREADS=$(ECO_THREADS) ECO_REGISTER='$(ECO_REGISTER)' DRT_END_ITER=$(ECO_END_ITER) CLOCK_TREE_BUILT=1 $(OPENROAD) scripts/eco_route_check.tcl,$(ECO_CHECK)/eco.log)
 	grep '^eco_route\|DRT-0199\|Number of violations' $(ECO_CHECK)/eco.log || true
 	python3 scripts/wire_compare.py $(ECO_CHECK)/before.def $(ECO_CHECK)/after.def $(if $(filter eco_route,$(ECO_METHOD)),--ignore-taper) --allow-inst '*eco_check_*' \
 	  $(if $(filter clock_delay,$(ECO_CHANGE)),--allow-net '*eco_check_*' --allow-net "$$(grep -o 'eco_route_check: leaf net .*' $(ECO_CHECK)/eco.log | cut -d' ' -f4)") | tee $(ECO_CHECK)/compare.rpt

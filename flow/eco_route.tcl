@@ -53,7 +53,7 @@ namespace eval eco_route {
   }
 
   # Legalise the new and resized cells around the locked rest, route the nets they touch and write the markers.
-  proc route {placed drc_file {keep_guides 0}} {
+  proc route {placed drc_file} {
     set block [ord::get_db_block]
     set locked {}
     foreach inst [$block getInsts] {
@@ -74,29 +74,29 @@ namespace eval eco_route {
     # congestion allowed, so that nets crossing a full tile are not taken in with the change
     global_route -end_incremental -allow_congestion
     # Every net keeps its guides from the route stage, and track assignment would run on all of them, so only the
-    # nets routed again keep theirs.
-    set routed [lmap net $nets {$net getName}]
-    if {!$keep_guides} {
-      set cleared 0
-      foreach net [$block getNets] {
-        if {[lsearch -exact $routed [$net getName]] < 0 && [llength [$net getGuides]]} {
-          $net clearGuides
-          incr cleared
-        }
-      }
-      puts "eco_route: guides taken off $cleared nets that keep their wires"
+    # nets routed again keep theirs. The route stage also writes a clock net's pin stubs as TAPER segments of its
+    # non-default rule, and the detailed router reads them back under the full rule, which gives spacing markers at
+    # every clock gate, so the nets that keep their wires lose the rule for this route.
+    set routed {}
+    foreach net $nets {
+      dict set routed [$net getName] 1
     }
-    # The route stage writes a clock net's pin stubs as TAPER segments of its non-default rule, and the detailed
-    # router reads them back under the full rule, which gives spacing markers at every clock gate; the nets that
-    # keep their wires therefore lose the rule for this route.
+    set cleared 0
     set released 0
     foreach net [$block getNets] {
-      if {[$net getNonDefaultRule] ne "NULL" && [lsearch -exact $routed [$net getName]] < 0} {
+      if {[dict exists $routed [$net getName]]} {
+        continue
+      }
+      if {[llength [$net getGuides]]} {
+        $net clearGuides
+        incr cleared
+      }
+      if {[$net getNonDefaultRule] ne "NULL"} {
         $net setNonDefaultRule NULL
         incr released
       }
     }
-    puts "eco_route: non-default rules taken off $released nets that keep their wires"
+    puts "eco_route: guides taken off $cleared nets and non-default rules off $released nets that keep their wires"
     detailed_route -output_drc $drc_file -droute_end_iter 64 -verbose 1
     global_connect
   }

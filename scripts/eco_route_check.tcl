@@ -11,13 +11,11 @@ write_def $out/before.def
 set start [clock seconds]
 set placed [eco_route::begin]
 
-set new_insts {}
 if {$change eq "clock_delay"} {
   set pin [get_pins $::env(ECO_REGISTER)/CLK]
   puts "eco_route_check: leaf net [get_full_name [get_nets -of_objects $pin]]"
   insert_buffer -load_pins $pin -buffer_cell [lindex [get_lib_cells */BUFx2_ASAP7_75t_L] 0] \
     -buffer_name eco_check_delay -net_name eco_check_delay_net
-  lappend new_insts eco_check_delay
 } elseif {$change ne "none"} {
   error "eco_route_check: ECO_CHANGE is none or clock_delay, not $change"
 }
@@ -30,7 +28,7 @@ if {$method eq "plain"} {
   global_route -end_incremental
   detailed_route -output_drc $out/drc.rpt -droute_end_iter $::env(DRT_END_ITER) -verbose 1
 } elseif {$method eq "eco_route"} {
-  eco_route::route $placed $out/drc.rpt $::env(ECO_KEEP_GUIDES)
+  eco_route::route $placed $out/drc.rpt
 } else {
   error "eco_route_check: ECO_METHOD is eco_route or plain, not $method"
 }

@@ -11,10 +11,8 @@ import fnmatch
 import re
 import sys
 
-IGNORE_TAPER = False
 
-
-def sections(path):
+def sections(path, ignore_taper=False):
     """Return {instance: placement text} and {net: routing text} of a DEF file."""
     components, nets = {}, {}
     section = None
@@ -50,7 +48,7 @@ def sections(path):
                     # the routing alone, without the connections
                     routing = body.find("+ ROUTED")
                     section[name] = body[routing:] if routing >= 0 else ""
-                    if IGNORE_TAPER:
+                    if ignore_taper:
                         section[name] = re.sub(r" TAPER\b", "", section[name])
     if not components or not nets:
         raise ValueError(f"{path}: no COMPONENTS or no NETS section")
@@ -71,11 +69,9 @@ def main():
     parser.add_argument("--ignore-taper", action="store_true",
                         help="compare the shapes alone, without the TAPER marks of non-default-rule nets")
     args = parser.parse_args()
-    global IGNORE_TAPER
-    IGNORE_TAPER = args.ignore_taper
 
-    components_before, nets_before = sections(args.before)
-    components_after, nets_after = sections(args.after)
+    components_before, nets_before = sections(args.before, args.ignore_taper)
+    components_after, nets_after = sections(args.after, args.ignore_taper)
 
     added = sorted(set(components_after) - set(components_before))
     removed = sorted(set(components_before) - set(components_after))
