@@ -3,7 +3,7 @@ include flow/config.mk
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -ec
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn scan place cts route eco finish picture paths path-budget synth-paths eco-route-check place-paths place-congestion ci ci-place signoff clean FORCE
+.PHONY: all synth floorplan pdn scan place cts route eco finish picture paths path-budget synth-paths eco-route-check place-paths place-congestion spare-checks ci ci-place signoff clean FORCE
 .PHONY: own-checks own-scan own-xcheck own-floorplan own-clock own-vt
 
 export TMPDIR = /tmp
@@ -44,6 +44,8 @@ export ROUTING_ADJUSTMENT RCX_RULES CLOCK_INSERTION_LIMIT_PS CLOCK_SKEW_LIMIT_PS
 export CLOCK_CLUSTER_SIZE CLOCK_CLUSTER_DIAMETER_UM CLOCK_TREE_OPTIONS MAX_FANOUT CLOCK_GATE_DRIVE CLOCK_GATE_SPAN_UM PORT_BUFFER
 export SRAM_CLOCK_WIRE_PS_PER_UM
 export ROUTE_SLEW_MARGIN_PCT ECO_SETUP_MARGIN_PS CLOCK_DELAY_REGISTERS CLOCK_DELAY_CELL
+export SPARE_PREFIX SPARE_GATES SPARE_FLOP SPARE_FLOPS SPARE_PITCH_UM SPARE_NEAR_PITCH_UM SPARE_NEAR_UM SPARE_CONE_GATES
+export SPARE_DENSE_SHARE SPARE_WORST_ENDPOINTS
 
 # each step logs beside its result and shows the log's end when it fails
 run_logged = $(1) > $(2) 2>&1 || { tail -n 40 $(2); false; }
@@ -113,11 +115,20 @@ $(BUILD)/place/global.sha256: $(BUILD)/scan/$(DESIGN).odb flow/place_global.tcl 
 $(BUILD)/place/global.odb: $(BUILD)/place/global.sha256
 	$(call run_logged,IN_DB=$(BUILD)/scan/$(DESIGN).odb OUT_DB=$@ REPORT_DIR=$(@D) $(OPENROAD) flow/place_global.tcl,$(@D)/global.log)
 
-$(BUILD)/place/stitch.sha256: $(BUILD)/place/global.odb $(SCAN_STITCH) FORCE
-	$(call stamp)
+# spare cells after global placement (flow/spares.tcl), their clusters listed in $(BUILD)/place/spares.rpt
+SPARE_SETTINGS = $(SPARE_PREFIX) $(SPARE_GATES) $(SPARE_FLOP) $(SPARE_FLOPS) $(SPARE_PITCH_UM) $(SPARE_NEAR_PITCH_UM) \
+  $(SPARE_NEAR_UM) $(SPARE_CONE_GATES) $(SPARE_DENSE_SHARE) $(SPARE_WORST_ENDPOINTS)
+$(BUILD)/place/spares.sha256: $(BUILD)/place/global.odb flow/spares.tcl $(TIMING_INPUTS) FORCE
+	$(call stamp,$(TIMING_SETTINGS) $(SPARE_SETTINGS) $(TIE_HIGH) $(TIE_LOW) $(MACRO_KEEPOUT_UM) $(SRAM_CHANNEL_UM))
+
+$(BUILD)/place/spares.odb: $(BUILD)/place/spares.sha256
+	$(call run_logged,IN_DB=$(BUILD)/place/global.odb OUT_DB=$@ REPORT_DIR=$(@D) $(OPENROAD) flow/spares.tcl,$(@D)/spares.log)
+
+$(BUILD)/place/stitch.sha256: $(BUILD)/place/spares.odb $(SCAN_STITCH) FORCE
+	$(call stamp,$(SPARE_PREFIX))
 
 $(BUILD)/place/stitched.odb: $(BUILD)/place/stitch.sha256
-	$(call run_logged,$(OPENROAD_PYTHON) $(SCAN_STITCH) $(BUILD)/place/global.odb $@,$(@D)/stitch.log)
+	$(call run_logged,SPARE_PREFIX=$(SPARE_PREFIX) $(OPENROAD_PYTHON) $(SCAN_STITCH) $(BUILD)/place/spares.odb $@,$(@D)/stitch.log)
 
 $(BUILD)/place/detail.sha256: $(BUILD)/place/stitched.odb flow/place_detail.tcl $(TIMING_INPUTS) FORCE
 	$(call stamp,$(TIMING_SETTINGS) $(MAX_FANOUT) $(PORT_BUFFER))
@@ -249,6 +260,33 @@ eco-route-check: | $(SLOW_LIBS) $(FAST_LIBS) $(DRIVER_SLOW_LIB) $(DRIVER_FAST_LI
 	python3 scripts/wire_compare.py $(ECO_CHECK)/before.def $(ECO_CHECK)/after.def $(if $(filter eco_route,$(ECO_METHOD)),--ignore-taper) --allow-inst '*eco_check_*' \
 	  $(if $(filter clock_delay,$(ECO_CHANGE)),--allow-net '*eco_check_*' --allow-net "$$(grep -o 'eco_route_check: leaf net .*' $(ECO_CHECK)/eco.log | cut -d' ' -f4)") | tee $(ECO_CHECK)/compare.rpt
 
+# The spare flops' exemption (E1 of the design review): the scan stitcher's check, the floorplan check, the views'
+# scan report check and the placement check each pass on SPARE_CHECK_DB and fail on a copy of it with one ordinary
+# flop taken off its chain (tests/spares/unchain.py chain), or for the placement check, with one ordinary flop's
+# clock tied (unchain.py clock). Each database is checked in a folder of its own, where its chain report is written.
+SPARE_CHECK_DB ?= $(BUILD)/place/$(DESIGN).odb
+SPARE_CHECKS = $(BUILD)/spare_checks
+spare_expect = if { $(2); } > $(SPARE_CHECKS)/$(1).log 2>&1; then status=pass; else status=fail; fi; \
+  echo "spare-checks: $(1): $$status, expected $(3)"; [ $$status = $(3) ] || { tail -n 5 $(SPARE_CHECKS)/$(1).log; failed=1; }
+spare-checks: | $(SLOW_LIBS) $(FAST_LIBS) $(DRIVER_SLOW_LIB) $(DRIVER_FAST_LIB)
+	rm -rf $(SPARE_CHECKS) && mkdir -p $(SPARE_CHECKS)/base $(SPARE_CHECKS)/chain $(SPARE_CHECKS)/clock
+	cp $(SPARE_CHECK_DB) $(SPARE_CHECKS)/base/block.odb
+	$(OPENROAD_PYTHON) tests/spares/unchain.py chain $(SPARE_PREFIX) $(SPARE_CHECK_DB) $(SPARE_CHECKS)/chain/block.odb | grep '^unchain'
+	$(OPENROAD_PYTHON) tests/spares/unchain.py clock $(SPARE_PREFIX) $(SPARE_CHECK_DB) $(SPARE_CHECKS)/clock/block.odb | grep '^unchain'
+	failed=0; \
+	for case in base chain; do \
+	  expected=$$([ $$case = base ] && echo pass || echo fail); db=$(SPARE_CHECKS)/$$case/block.odb; \
+	  $(call spare_expect,stitch_$$case,$(OPENROAD_PYTHON) $(SCAN_STITCH) --check $$db,$$expected); \
+	  $(call spare_expect,floorplan_$$case,$(OPENROAD_PYTHON) -exit scripts/check_floorplan.py $(FLOORPLAN_CONFIG) --floorplan $(BUILD)/floorplan/$(DESIGN).odb $$db,$$expected); \
+	  ODB=$$db NETLIST=$(SPARE_CHECKS)/$$case/block.v $(OPENROAD) tests/scan/netlist.tcl > $(SPARE_CHECKS)/$$case/netlist.log 2>&1 || { echo "spare-checks: no netlist of $$case"; failed=1; }; \
+	  $(call spare_expect,views_$$case,$(OPENROAD_PYTHON) -exit scripts/check_views.py --spare-prefix $(SPARE_PREFIX) --database - --scan-only $(SPARE_CHECKS)/$$case/block.v $(SPARE_CHECKS)/$$case/scan_chains.txt,$$expected); \
+	done; \
+	for case in base clock; do \
+	  expected=$$([ $$case = base ] && echo pass || echo fail); \
+	  $(call spare_expect,place_$$case,IN_DB=$(SPARE_CHECKS)/$$case/block.odb $(OPENROAD) flow/check_place.tcl,$$expected); \
+	done; \
+	exit $$failed
+
 # routing usage by grid cell after a global route of the placed block, to judge its congestion before the tree
 CONGESTION_DB ?= $(BUILD)/place/$(DESIGN).odb
 place-congestion: | $(SLOW_LIBS) $(FAST_LIBS) $(DRIVER_SLOW_LIB) $(DRIVER_FAST_LIB)
@@ -285,6 +323,8 @@ ci:
 	$(MAKE) ci-place
 	signoff run signoff/$(DESIGN)_lanes12.toml --only lock,design,bench --out build/ci/function_lanes12
 	$(MAKE) ci-place LANES=12
+	$(MAKE) spare-checks
+	$(MAKE) spare-checks LANES=12
 
 ci-place: place
 	@mkdir -p build/ci

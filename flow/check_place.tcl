@@ -10,9 +10,50 @@ foreach line [split $::sdc_messages "\n"] {
 tee -variable setup_messages -quiet {
   check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 }
-foreach line [split [string trim $setup_messages] "\n"] {
-  lappend failures "constraints: $line"
+# Spare flops (flow/spares.tcl, every name from SPARE_PREFIX) have their clock pin tied and take no clock until a
+# metal-only change puts one to use, so their pins are left out of the listings below; a listing that held only
+# spare pins is passed, and any other pin in it fails with its heading.
+set spare_prefix [expr {[info exists ::env(SPARE_PREFIX)] ? $::env(SPARE_PREFIX) : "spare_"}]
+set heading ""
+set listed {}
+set heading_spares 0
+set spare_pins 0
+proc flush_listing {} {
+  upvar #0 heading heading listed listed failures failures heading_spares heading_spares
+  if {$heading ne "" && ([llength $listed] || !$heading_spares)} {
+    lappend failures "constraints: $heading"
+    foreach pin $listed {
+      lappend failures "constraints: $pin"
+    }
+  }
+  set heading ""
+  set listed {}
+  set heading_spares 0
 }
+foreach line [split [string trim $setup_messages] "\n"] {
+  if {$line eq ""} {
+    continue
+  }
+  if {[regexp {^\s+(\S+)} $line match pin]} {
+    if {[string match "${spare_prefix}*" $pin] && $heading ne ""} {
+      incr spare_pins
+      incr heading_spares
+    } elseif {$heading ne ""} {
+      lappend listed $line
+    } else {
+      lappend failures "constraints: $line"
+    }
+  } else {
+    flush_listing
+    if {[regexp {^Warning: There are \d+ } $line]} {
+      set heading $line
+    } else {
+      lappend failures "constraints: $line"
+    }
+  }
+}
+flush_listing
+puts "check_place: $spare_pins spare pins (${spare_prefix}*) left out of the constraint check's listings"
 
 # placement
 if {[catch {check_placement -verbose} message]} {

@@ -59,6 +59,24 @@ PLACE_DENSITY = 0.62
 ROUTING_LAYERS = M2-M7
 CLOCK_ROUTING_LAYERS = M4-M7
 
+# spare cells (flow/spares.tcl), after global placement
+# Every spare instance's name starts with SPARE_PREFIX, which the scan stitcher and the own checks exempt. A cluster
+# is one of each gate below (AO22 stands for the MUX2 that the library lacks: with both polarities of a select it
+# is one), two scan flops and a tie pair, all LVT. The cone is the trial mapping's count of spare gates for the
+# identification register's change (doc/plan.rst, "Spare cells"); the clusters within SPARE_NEAR_UM of the AHB
+# slave must hold twice it.
+SPARE_PREFIX = spare_
+SPARE_GATES = NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L INVx1_ASAP7_75t_L AOI22x1_ASAP7_75t_L OAI22x1_ASAP7_75t_L \
+  XOR2x1_ASAP7_75t_L AO22x1_ASAP7_75t_L
+SPARE_FLOP = SDFHx1_ASAP7_75t_L
+SPARE_FLOPS = 2
+SPARE_PITCH_UM = 30
+SPARE_NEAR_PITCH_UM = 8
+SPARE_NEAR_UM = 20
+SPARE_CONE_GATES = 75
+SPARE_DENSE_SHARE = 0.25
+SPARE_WORST_ENDPOINTS = 50
+
 # clock tree
 CLOCK_BUFFERS = BUFx12_ASAP7_75t_SL
 CLOCK_ROOT_BUFFER = BUFx24_ASAP7_75t_SL

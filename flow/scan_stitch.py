@@ -12,6 +12,10 @@ inverting = re.compile(r"(INV|CKINV)")
 tie = re.compile(r"TIE(HI|LO)")
 chain_port = re.compile(r"scan_(in|out)\[(\d+)\]$")
 
+# Spare cells (flow/spares.tcl) carry this prefix. Their flops take no clock and join no chain until a metal-only
+# change puts one to use, so a flop of that name is neither stitched nor counted; any other flop off a chain fails.
+spare_prefix = os.environ.get("SPARE_PREFIX", "spare_")
+
 lockup_master = "DLLx1_ASAP7_75t_L"
 port_buffer_master = "BUFx2_ASAP7_75t_L"
 
@@ -37,8 +41,12 @@ def register_name(inst):
     return re.sub(r"(_reg)?(\$.*)?$", "", plain(inst.getName()))
 
 
+def is_spare(inst):
+    return plain(inst.getName()).startswith(spare_prefix)
+
+
 def is_flop(inst):
-    return bool(scan_flop.match(inst.getMaster().getName()))
+    return bool(scan_flop.match(inst.getMaster().getName())) and not is_spare(inst)
 
 
 def is_passing(inst):
@@ -562,6 +570,8 @@ def check(block, ports):
     # every flop on a chain
     for inst in block.getInsts():
         master = inst.getMaster().getName()
+        if is_spare(inst):
+            continue
         if is_flop(inst) and inst.getId() not in on_chain:
             errors.append(f"flop {plain(inst.getName())} is on no chain")
         elif other_sequential.match(master) and not is_flop(inst) and not lockup.match(master):
@@ -614,14 +624,15 @@ def upstream_ports(net):
     return ports
 
 
-def report(chains, path):
+def report(chains, path, spare_flops):
     with open(path, "w") as out:
         lengths = [len(chain["flops"]) for chain in chains]
         latch_count = sum(len(chain["latches"]) for chain in chains)
         first_stages = sum(is_first_stage(flop) for chain in chains for flop in chain["flops"])
         out.write(f"chains {len(chains)} flops {sum(lengths)} lengths {min(lengths)} to {max(lengths)} "
                   f"lockup_latches {latch_count} synchroniser_first_stages {first_stages}\n")
-        out.write("exceptions none\n")
+        spares = sum(1 for inst in spare_flops)
+        out.write(f"exceptions {spares} spare flops ({spare_prefix}*), on no chain\n")
         for error in errors:
             out.write(f"error {error}\n")
         for index, chain in enumerate(chains):
@@ -689,10 +700,13 @@ elif not check_only:
     print(f"scan_stitch: {len(before)} functional inputs traced, {changed} changed by the stitch")
 
 traced = check(block, ports)
-report(traced, report_path)
+spare_flops = [inst for inst in block.getInsts()
+               if is_spare(inst) and other_sequential.match(inst.getMaster().getName())]
+report(traced, report_path, spare_flops)
 lengths = [len(chain["flops"]) for chain in traced]
 print(f"scan_stitch: {len(traced)} chains of {min(lengths)} to {max(lengths)} flops, "
-      f"{sum(len(chain['latches']) for chain in traced)} lockup latches, report {report_path}")
+      f"{sum(len(chain['latches']) for chain in traced)} lockup latches, {len(spare_flops)} spare flops "
+      f"({spare_prefix}*) on no chain, report {report_path}")
 for error in errors:
     print(f"scan_stitch: error: {error}")
 if errors:

@@ -100,5 +100,5 @@ $(COMPARE)/model_%.tsv: $(VIEWS)/$(DESIGN)_%.lib $(VIEW_NETLIST) scripts/model_p
 
 # views against each other, the database and the netlist's timing
 $(VIEWS)/check.rpt: $(VIEW_FILES) $(HANDOFF_SDCS) $(HANDOFF_TIMING) $(MODEL_TIMING) $(VIEW_DB) scripts/check_views.py
-	$(call run_logged,$(OPENROAD_PYTHON) -exit scripts/check_views.py --database $(VIEW_DB) $(VIEWS),$(VIEWS)/check.log)
+	$(call run_logged,$(OPENROAD_PYTHON) -exit scripts/check_views.py --database $(VIEW_DB) --spare-prefix $(SPARE_PREFIX) $(VIEWS),$(VIEWS)/check.log)
 	cp $(VIEWS)/check.log $@

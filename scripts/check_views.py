@@ -1,7 +1,10 @@
 #!/usr/bin/env -S openroad -python -exit -no_splash
 """Hold the hand-off views of the resampler to each other and to the database they were written from.
 
-usage: openroad -python -exit -no_splash scripts/check_views.py --database FINAL.odb [--make-bad OUT] VIEWS
+usage: openroad -python -exit -no_splash scripts/check_views.py --database FINAL.odb --spare-prefix PREFIX
+       [--make-bad OUT] VIEWS
+       openroad -python -exit -no_splash scripts/check_views.py --spare-prefix PREFIX --database - --scan-only NETLIST
+       REPORT
 
 The signal ports of the database, the LEF's pins, every Liberty model's pins, both netlists' ports and the SPEF's
 ports must be the same set with the same directions, and the supplies must be supply pins in each view that carries
@@ -15,6 +18,11 @@ worst slacks and the failing endpoints of constraints/ with the helper. Each mod
 clock-to-output and insertion delays must match the netlist and parasitics timed under scripts/model_ports.sdc.
 A hand-off SDC with one -min delay 20 ps short failed the first, and a model written with the port driver kept
 failed the second on every group of ports and both insertion delays.
+
+The scan chain report must list every scan flop of the netlist but the spare flops, whose names start with PREFIX
+and whose count must equal the report's line of exceptions. With --scan-only, that is the only check, on a chain
+report and a netlist given apart from the views (tests/spares: each passes on a block and fails on its copy with one
+ordinary flop taken off its chain).
 
 --make-bad OUT writes a copy of VIEWS to OUT whose SS model has lost the pin req_valid, on which the check must fail.
 On such a copy of the finished block's views the check printed "resampler_SS.lib: 337 pins, lacks 1 (req_valid)"
@@ -284,19 +292,28 @@ def read_verilog(path, design):
     return ports
 
 
-def check_scan_report(path, netlist):
+def check_scan_report(path, netlist, spare_prefix):
     report = read_text(path)
     header = re.match(r"chains (\d+) flops (\d+) lengths (\d+) to (\d+) lockup_latches (\d+)", report)
     if header is None:
         raise ValueError("no summary line")
     chains, flops, shortest, longest, latches = (int(value) for value in header.groups())
+    exceptions = re.search(r"^exceptions (\d+) spare flops \((\S+)\*\), on no chain$", report, re.M)
+    if exceptions is None or exceptions.group(2) != spare_prefix:
+        raise ValueError(f"no line of exceptions for the spare flops ({spare_prefix}*)")
     listed = len(re.findall(r"^\d+ \S+ \S+ [-0-9.]+ [-0-9.]+$", report, re.M))
     cells = read_text(netlist)
-    placed = len(re.findall(r"^\s*SDFH\w*\s", cells, re.M))
+    # Spare flops (flow/spares.tcl) have their clock tied and join no chain until a metal-only change puts one to
+    # use: exactly the names that start with the spare prefix are counted apart, and must match the report's count.
+    names = [name.lstrip("\\") for name in re.findall(r"^\s*SDFH\w*\s+(\S+)", cells, re.M)]
+    spares = sum(1 for name in names if name.startswith(spare_prefix))
+    placed = len(names) - spares
     lockups = len(re.findall(r"^\s*DLL\w*\s", cells, re.M))
-    judge(listed == flops == placed and lockups == latches and longest - shortest <= 1,
+    judge(listed == flops == placed and lockups == latches and longest - shortest <= 1
+          and spares == int(exceptions.group(1)),
           f"{os.path.basename(path)}: {chains} chains of {shortest} to {longest}, {listed} flops listed of {flops}, "
-          f"{placed} scan flops and {lockups} lockup latches in the netlist against {latches}")
+          f"{placed} scan flops and {lockups} lockup latches in the netlist against {latches}, "
+          f"{spares} spare flops ({spare_prefix}*) in the netlist against {exceptions.group(1)} in the report")
 
 
 # spef
@@ -527,9 +544,17 @@ def main():
     parser.add_argument("--design", default="resampler")
     parser.add_argument("--constraints", default="constraints")
     parser.add_argument("--make-bad")
+    parser.add_argument("--spare-prefix", required=True, help="name prefix of the spare cells (SPARE_PREFIX)")
+    parser.add_argument("--scan-only", metavar="NETLIST",
+                        help="hold VIEWS, a scan chain report, to NETLIST alone (the spare flops' exemption check)")
     arguments = parser.parse_args()
     design = arguments.design
     view_path = lambda suffix: os.path.join(arguments.views, design + suffix)
+
+    if arguments.scan_only:
+        attempt(os.path.basename(arguments.views),
+                lambda: check_scan_report(arguments.views, arguments.scan_only, arguments.spare_prefix))
+        return report()
 
     if arguments.make_bad:
         make_bad(arguments.views, arguments.make_bad, design)
@@ -583,7 +608,8 @@ def main():
         compare(f"{design}_pg.v", ports, {**signals, **{supply: "inout" for supply in supplies}})
 
     # scan chains in shift order, for the test program
-    attempt(f"{design}_scan_chains.txt", lambda: check_scan_report(view_path("_scan_chains.txt"), view_path(".v")))
+    attempt(f"{design}_scan_chains.txt", lambda: check_scan_report(view_path("_scan_chains.txt"), view_path(".v"),
+                                                                                        arguments.spare_prefix))
 
     # parasitics
     ports = attempt(f"{design}.spef", lambda: read_spef(view_path(".spef"), design))
