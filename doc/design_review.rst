@@ -272,3 +272,84 @@ and each was fixed in the plan.
        *Placement and clock tree of the derivative*: 321.7 ps of insertion
        and 55.7 ps of skew) and on its finished block (flow/clock_report.tcl
        in ``make signoff LANES=12``).
+
+Review of the identification register change
+--------------------------------------------
+
+The change's section of the plan was reviewed against the requirements, the whole plan, the AHB slave, the
+testbench, the scan stitcher, the project's checks and the record of the delay cell routed on the routed block. Each
+finding was checked against those files, and the plan's section was corrected. The proposal to leave the RTL and
+testbench alone and apply the change as patches to copies was not taken, because the RTL and the interface describe
+the block as shipped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 31 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run that covers it
+   * - E1
+     - About 48 spare flops with tied clocks and no chain: the scan
+       stitcher ends with "is on no chain" or "has no scan input", and the
+       placement, floorplan and view checks count them as unscanned or
+       unclocked, so neither base reaches routing.
+     - serious
+     - Spare flops carry the prefix ``spare_``. The stitcher, the placement
+       check's listing of unclocked pins, the floorplan check and the
+       views' scan report check exempt exactly that prefix and still fail
+       on any other flop off a chain. The ID read adds no register.
+     - ``make spare-checks`` (in ``make ci``, both configurations): each
+       check passes on the placed base and fails on a copy with one
+       ordinary flop taken off its chain, or for the placement check with
+       one ordinary flop's clock tied.
+   * - E2
+     - The only procedure for routing on a routed block reroutes nets of
+       new, moved or resized cells. A change that only moves connections
+       would leave each used spare's old tie wire on its input and the new
+       pins unwired.
+     - serious
+     - flow/eco_route.tcl also routes every net whose pins changed since
+       the change began. flow/spare_map.py lists those nets, each used
+       spare's former tie net among them, and flow/reconnect.tcl fails
+       where its list and the nets found changed differ.
+     - ``make spare-trial`` and ``make spare-trial-signoff``: four spare
+       gates reconnected on each base, the wiring compared and ``signoff``
+       routing, DRC, LVS and ``frozen`` run on the result.
+   * - E3
+     - A shallow clone has no history, so a base taken from it could not
+       be rebuilt.
+     - serious
+     - The base version of each changed module is kept in rtl/base under
+       the base's own design descriptions, and the stages up to finish
+       build the base from them.
+     - Fresh clones at the release: each rebuilt base's finished DEF
+       equals its base run's.
+   * - E4
+     - A 30 um grid gives about 22 and 25 clusters outside the SRAM row,
+       and 24 clusters of 11 cells are 0.5% of the release's cells, not 1%.
+     - minor
+     - Count and share are worked out from the grid and the cell list.
+     - The plan's section *Identification register on spare cells*: 41
+       and 49 clusters, 0.85% of the standard cells in both
+       configurations, from the spare stage's report.
+   * - E5
+     - The change's cone is 20 to 50 gates, more than the clusters near
+       the slave may hold.
+     - minor
+     - The cone is counted before the base is fixed, and the clusters
+       within 20 um of the slave must hold twice it.
+     - Trial synthesis of the slave and flow/spare_map.py on both placed
+       bases (75 and 74 gates), and the spare stage's own check (175 and
+       231 gates within 20 um, against 150).
+   * - E6
+     - Margins compared with the releases, while each base is a new
+       placement and tree, and a regular grid would put clusters on the
+       weight generator's worst path.
+     - minor
+     - The change is judged against its base's own figures, and clusters
+       keep off the tiles of the weight generator's 50 worst setup paths.
+     - The base runs' records against releases 1.0 and 1.1, and the
+       change's worst-path record against its base.

@@ -925,3 +925,107 @@ part grew by 1.68 times, from 21.0 to 35.2 mW, and not by 2: the combinational c
 15.47 mW) and the flops 1.71 times (5.34 to 9.16 mW), while the clock trees and gates grew 1.47 times (7.22 to
 10.60 mW) on 10% more sinks (8,082 against 7,343), which points to the gates being open for more of the cycles
 at the higher rate; the split of the clock power by gate was not read. The static drop follows the lower power.
+
+Identification register on spare cells (release 1.2)
+----------------------------------------------------
+
+Both configurations share one register map, while one takes a request every 6 cycles and the other every 3, so
+software that schedules requests over the texture unit's eight resamplers cannot tell them apart. Release 1.2 adds a
+read-only identification register, ``ID`` at 0x10 (doc/interface.rst), and adds it as a metal-only change on a base
+layout that carries spare cells, so that the block can take a later fix without new base layers. The requirements
+are unchanged.
+
+Register
+~~~~~~~~
+
+``ID`` reads ``LANES`` in [7:0], the request interval 36 / ``LANES`` in [15:8], the layout's metal revision in
+[23:16] and zero in [31:24]: 0x0001_0606 at six lanes and 0x0001_030C at twelve. A word read is OKAY with no wait
+state and no crossing, because it loads the slave's read data register in its address phase, by the path that reads
+in the main reset already take, so the change adds no register. A write or a transfer other than a word gets the
+two-cycle ERROR, as for the other read-only registers.
+
+The RTL holds the revision as the package constant ``METAL_REVISION`` (1 after this change). In the layout each of
+its eight bits passes through a spare cell whose constant input is a tie cell's net, so that a later metal-only
+change sets any revision by moving those inputs between the cluster's TIELO and TIEHI nets, and sets the package
+constant to match.
+
+Spare cells
+~~~~~~~~~~~
+
+A cluster holds one each of NAND2x1, NOR2x1, INVx1, AOI22x1, OAI22x1, XOR2x1 and AO22x1, two SDFHx1 flops and a
+TIEHI and TIELO pair, eleven LVT cells in all. The library has no MUX2, and AO22x1 serves as one when the select is
+given in both polarities. Every input is tied to the cluster's TIELO and every output is left open. The gates, ties
+and tie nets are ``dont_touch``. The flops are left free, because the tree builder stops on a ``dont_touch`` flop,
+and they take no clock and join no chain. Every spare instance is named from the prefix ``spare_``, which the scan
+stitcher and the project's own scan, placement, floorplan and view checks exempt, and which no other instance uses.
+
+flow/spares.tcl adds the clusters after global placement, so that every later stage sees them, on two grids:
+
+- a regular grid of one point per 30 x 30 um of core (6 x 4 points in both configurations), less the points in the
+  SRAM row and its keep-out and those inside the slave's field;
+- a field at 8 um pitch over the box of the AHB slave's registers grown by 20 um, where the change is mapped.
+
+Each cluster goes to the spot within a third of its pitch (half, in the field) whose 16 x 16 um surroundings hold
+the least placed cell area, and never into a 5.4 um tile that holds another cluster, one of the densest quarter of
+the register file's tiles, or a cell of the weight generator's 50 worst setup paths at global placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - LANES = 6
+     - LANES = 12
+   * - grid points kept
+     - 13
+     - 13
+   * - field points kept
+     - 28 of 30 (two had no free spot)
+     - 36 of 36
+   * - clusters, cells
+     - 41, 451
+     - 49, 539
+   * - share of standard cells (taps aside)
+     - 0.85% of 53,000
+     - 0.85% of 63,602
+   * - clusters within 20 um of the slave, logic gates
+     - 25, 175
+     - 33, 231
+
+Cone of the change
+~~~~~~~~~~~~~~~~~~
+
+A trial synthesis of the slave alone with the flow's synthesis script gave 262 cells for the new RTL against 299
+for the base, and fan-in cones of 155 and 197 cells for the registers whose next state changes (``read_data[31:0]``,
+``hreadyout`` and ``hresp``). The synthesiser restructures the whole cone, so the change cannot be taken from the new
+netlist gate by gate. It is made instead in front of those registers' data inputs, with the base's logic kept:
+
+- ``identify`` decodes a word read of 0x010 from the buffered AHB inputs (20 gates);
+- each ``read_data`` bit takes ``identify ? ID : base`` (an AO22 where one lies within 25 um, else two cells);
+- ``hreadyout`` takes ``base | answer`` and ``hresp`` takes ``base & !answer``, where ``answer`` is ``identify``
+  outside the ERROR's second cycle and the snapshot wait (six gates and two more functions).
+
+flow/spare_map.py maps this onto the nearest free spares that serve each function, with the other inputs of each
+cell moved to its cluster's tie nets. On the placed bases it used 75 spare gates at six lanes and 74 at twelve, and
+``SPARE_CONE_GATES`` = 75 makes the spare stage fail unless the clusters within 20 um of the slave hold at least 150
+logic gates.
+
+Base and change
+~~~~~~~~~~~~~~~
+
+Each base is its release's layout with the spare cells added, at the same outline, floorplan, grid, pins and
+clocks, built from the release's RTL and signed off on its own at the base commit. After the change the RTL differs,
+so the base version of each changed module is kept in rtl/base under design descriptions of its own
+(design_base.json, design_lanes12_base.json), and the stages up to finish build the base from them. A clean
+checkout then rebuilds each base, and its finished DEF must equal the base run's.
+
+The change is a stage on the base's finished database (flow/change.mk): synthesis of the new RTL, a comparison of
+its registers with the base netlist's (flow/compare_registers.py, none added or removed), the mapping, the moved
+connections routed by flow/reconnect.tcl with every other net's wiring kept, extraction and stream-out with the fill
+unchanged. No cell is added, moved, resized or removed. The routing procedure of the earlier delay cell record
+routed only nets of new or moved cells, and now also takes the nets whose pins changed, each used spare's former tie
+net among them.
+
+The change is signed off with ``[frozen]`` against the base's finished database, holding ``base_layers``, ``pins``,
+``outline`` and the metal and via layers that the trial reconnection showed the change can leave alone. Timing of
+the changed paths is on ``hclk`` and is judged against each base's own sign-off.

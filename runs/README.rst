@@ -55,6 +55,14 @@ derivative, first pass      12     eco        -0.5      -0.0005   7.7        0  
 derivative, clock delays    12     cts        -5.0      -0.02     14.2       --        --     12,623
 derivative, clock delays    12     route      -26.4     -0.13     12.9       0         0      12,723
 derivative, clock delays    12     eco        15.4      0.0       7.4        0         --     12,723
+spare cells                 6      place      -223.0    -5.35     -3.7       --        --     10,684
+spare cells                 6      cts        -4.2      -0.01     13.6       --        --     11,232
+spare cells                 6      route      -12.4     -0.08     13.8       0         0      11,318
+spare cells                 6      eco        14.2      0.0       9.5        0         --     11,318
+spare cells                 12     place      -198.6    -7.53     -4.1       --        --     12,116
+spare cells                 12     cts        -5.0      -0.02     14.2       --        --     12,704
+spare cells                 12     route      -26.5     -0.13     13.3       0         0      12,803
+spare cells                 12     eco        15.4      0.0       7.6        0         --     12,803
 ==========================  =====  =========  ========  ========  =========  ========  =====  ==========
 
 Rows from "gates split" on come from runs with the clock gates split beside their registers and, from "gates split,
@@ -67,7 +75,9 @@ differently and were not kept (scan-reorder.rst); the nearer-end run was stopped
 first pass" is ``LANES`` = 12 on commit f560b9e's flow (placement-lanes12.rst, signoff-lanes12.rst), and
 "derivative, clock delays" the same with the delay cells of commit 7d9b1b3 at five weight generator registers, built
 from the tree stage on in the working build (closure-lanes12.rst); its placement is the first pass's. The eco rows
-give the flow's own extraction of the routed block, before and after the repair stage. The route row of a run gives
+give the flow's own extraction of the routed block, before and after the repair stage. "spare cells" are the bases
+of release 1.2, both configurations with the spare cells of commit c3e30f0, built from global placement on in the
+working build (spares.rst); the six-lane repair stage changed nothing (14.2 ps before and after). The route row of a run gives
 the figures after repair on global route.
 
 Setup and hold on paths that start or end at an SRAM rest on the macro's one typical view (0.7 V, 25 C, read at every
@@ -120,5 +130,7 @@ Records
   procedure that routes only the change.
 - signoff-lanes12.rst: the derivative's first full pass, its whole sign-off runs, own checks, power and drop.
 - worst-paths-lanes12.rst: ``make paths LANES=12`` on the derivative's signed-off block.
+- spares.rst: the spare cells of both bases, their population, the bases against releases 1.0 and 1.1, and the
+  spare flops' exemption from the own checks.
 - worst-paths.rst: the worst setup and hold endpoints of the finished block in both modes, with their units,
   written by ``make paths``, and their agreement with the sign-off reports.
