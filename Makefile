@@ -3,7 +3,7 @@ include flow/config.mk
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -ec
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn scan place cts route eco finish picture paths path-budget synth-paths eco-route-check place-paths place-congestion spare-checks ci ci-place signoff clean FORCE
+.PHONY: all synth floorplan pdn scan place cts route eco finish picture paths path-budget synth-paths eco-route-check place-paths place-congestion spare-checks spare-trial spare-trial-signoff ci ci-place signoff clean FORCE
 .PHONY: own-checks own-scan own-xcheck own-floorplan own-clock own-vt
 
 export TMPDIR = /tmp
@@ -24,8 +24,13 @@ include flow/config_lanes$(LANES).mk
 endif
 BUILD = build/flow$(if $(LANES),/lanes$(LANES))
 LIBS = build/flow/lib
-RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
-RTL_DEFINES = $(shell python3 -c 'import json; print(" ".join(f"{k}={v}" for k, v in (json.load(open("$(DESIGN_JSON)")).get("defines") or {}).items()))')
+# With CHANGE set, the stages up to finish build the base from its own design description, and the change's stages
+# (flow/change.mk) make the finished block from it; sign-off, the own checks and the views read that block.
+LAYOUT_JSON = $(if $(CHANGE),design$(SUFFIX)_base.json,$(DESIGN_JSON))
+RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(LAYOUT_JSON)"))["files"]))')
+RTL_DEFINES = $(shell python3 -c 'import json; print(" ".join(f"{k}={v}" for k, v in (json.load(open("$(LAYOUT_JSON)")).get("defines") or {}).items()))')
+DONE = $(if $(CHANGE),$(BUILD)/change,$(BUILD)/final)
+DONE_SYNTH = $(if $(CHANGE),$(BUILD)/change/synth,$(BUILD)/synth)/$(DESIGN).v
 
 SDC = constraints/func.sdc
 SHIFT_SDC = constraints/shift.sdc
@@ -212,6 +217,9 @@ $(BUILD)/final/gds.sha256: $(BUILD)/final/$(DESIGN).odb flow/gds.py FORCE
 $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/gds.sha256
 	$(call run_logged,IN_DEF=$(@D)/$(DESIGN).def OUT_GDS=$@ klayout -zz -r flow/gds.py,$(@D)/gds.log)
 
+# the change on the finished base
+include flow/change.mk
+
 # hand-off views
 include flow/views.mk
 
@@ -221,8 +229,8 @@ picture: runs/placement$(SUFFIX).png runs/routed$(SUFFIX).png
 runs/placement$(SUFFIX).png: $(BUILD)/place/$(DESIGN).odb flow/picture.py
 	$(OPENROAD_PYTHON) flow/picture.py $< $@ > $(BUILD)/place/picture.log 2>&1
 
-runs/routed$(SUFFIX).png: $(BUILD)/final/$(DESIGN).odb flow/picture.py
-	$(OPENROAD_PYTHON) flow/picture.py $< $@ > $(BUILD)/final/picture.log 2>&1
+runs/routed$(SUFFIX).png: $(DONE)/$(DESIGN).odb flow/picture.py
+	$(OPENROAD_PYTHON) flow/picture.py $< $@ > $(DONE)/picture.log 2>&1
 
 # setup by unit at global placement, to judge a placement before the tree is built
 PLACE_PATHS_DB ?= $(BUILD)/place/global.odb
@@ -287,6 +295,38 @@ spare-checks: | $(SLOW_LIBS) $(FAST_LIBS) $(DRIVER_SLOW_LIB) $(DRIVER_FAST_LIB)
 	done; \
 	exit $$failed
 
+# Trial reconnection on the finished block (E2 of the design review): four spare gates each take one input from a
+# signal net of the kinds the identification register's change uses (flow/spare_map.py trial), outputs left open,
+# and flow/reconnect.tcl routes exactly the nets whose pins moved. The wiring is then compared with the block's, and
+# signoff judges routing, DRC, LVS and the layers held against the finished block (a configuration of its own, made
+# from the block's by the rule below). ECO_TOP_LAYER, if set, is the top layer of the changed nets' global routes.
+TRIAL = $(BUILD)/trial
+ECO_TOP_LAYER ?= M4
+TRIAL_HELD ?= M6 M7 V5 V6
+spare-trial: $(TRIAL)/compare.rpt
+
+$(TRIAL)/connections.txt: $(BUILD)/final/$(DESIGN).odb flow/spare_map.py
+	@mkdir -p $(@D)
+	$(call run_logged,$(OPENROAD_PYTHON) flow/spare_map.py trial $< $@,$(@D)/map.log)
+	grep '^spare_map' $(@D)/map.log
+
+$(TRIAL)/$(DESIGN).odb: $(TRIAL)/connections.txt flow/reconnect.tcl flow/eco_route.tcl | $(SLOW_LIBS) $(FAST_LIBS) $(DRIVER_SLOW_LIB) $(DRIVER_FAST_LIB)
+	$(call run_logged,IN_DB=$(BUILD)/final/$(DESIGN).odb CONNECTIONS=$< OUT_DB=$@ OUT_DEF=$(@D)/$(DESIGN).def REPORT_DIR=$(@D) ECO_TOP_LAYER=$(ECO_TOP_LAYER) CLOCK_TREE_BUILT=1 $(OPENROAD) flow/reconnect.tcl,$(@D)/reconnect.log)
+	grep '^reconnect\|^eco_route: [0-9g]\|DRT-0199\|Number of violations' $(@D)/reconnect.log | tail -n 8
+
+$(TRIAL)/$(DESIGN).gds: $(TRIAL)/$(DESIGN).odb flow/gds.py
+	$(call run_logged,IN_DEF=$(@D)/$(DESIGN).def OUT_GDS=$@ klayout -zz -r flow/gds.py,$(@D)/gds.log)
+
+$(TRIAL)/compare.rpt: $(TRIAL)/$(DESIGN).gds scripts/wire_compare.py
+	python3 scripts/wire_compare.py $(BUILD)/final/$(DESIGN).def $(TRIAL)/$(DESIGN).def --allow-net-file $(TRIAL)/connections.txt | tee $@.new
+	mv $@.new $@
+
+spare-trial-signoff: $(TRIAL)/compare.rpt
+	sed -e 's|^odb = .*|odb = "$(TRIAL)/$(DESIGN).odb"|' -e 's|^gds = .*|gds = "$(TRIAL)/$(DESIGN).gds"|' signoff/$(CONFIG).toml > $(TRIAL)/signoff.toml
+	printf '\n[frozen]\nstart = "$(BUILD)/final/$(DESIGN).odb"\nkeep = ["base_layers", "pins", "outline"]\nlayers = [%s]\nreason = "trial reconnection of four spare gates"\n' \
+	  "$$(printf '"%s", ' $(TRIAL_HELD) | sed 's/, $$//')" >> $(TRIAL)/signoff.toml
+	signoff run $(TRIAL)/signoff.toml --only routing,drc,lvs,frozen --out build/signoff/trial$(SUFFIX)
+
 # routing usage by grid cell after a global route of the placed block, to judge its congestion before the tree
 CONGESTION_DB ?= $(BUILD)/place/$(DESIGN).odb
 place-congestion: | $(SLOW_LIBS) $(FAST_LIBS) $(DRIVER_SLOW_LIB) $(DRIVER_FAST_LIB)
@@ -298,8 +338,8 @@ place-congestion: | $(SLOW_LIBS) $(FAST_LIBS) $(DRIVER_SLOW_LIB) $(DRIVER_FAST_L
 # worst paths of the finished block, setup at SS and hold at FF in each mode, as tables for a run record
 # The block is read as it stands and is not rebuilt, so PATHS_DB and PATHS_SPEF can name another build's files.
 PATHS = $(BUILD)/paths
-PATHS_DB ?= $(BUILD)/final/$(DESIGN).odb
-PATHS_SPEF ?= $(BUILD)/final/$(DESIGN).spef
+PATHS_DB ?= $(DONE)/$(DESIGN).odb
+PATHS_SPEF ?= $(DONE)/$(DESIGN).spef
 PATHS_ENDPOINTS ?= 10
 PATH_TABLES = func_SS shift_SS func_FF shift_FF
 path_mode = $(word 1,$(subst _, ,$(1)))
@@ -337,11 +377,11 @@ ci-place: place
 # four-state simulation after reset, the floorplan targets, the clock tree limits and the SLVT share. Every
 # check runs whatever the others give, and the target fails if any of them does or if signoff fails.
 OWN = build/signoff/own$(SUFFIX)
-FINAL_DB = $(CURDIR)/$(BUILD)/final/$(DESIGN).odb
+FINAL_DB = $(CURDIR)/$(DONE)/$(DESIGN).odb
 FLOORPLAN_CONFIG = --config flow/config.mk $(if $(LANES),--config flow/config_lanes$(LANES).mk)
 own_check = mkdir -p $(OWN) && { $(1) > $(OWN)/$(2).log 2>&1 && echo "own check $(2): pass"; } || { tail -n 20 $(OWN)/$(2).log; echo "own check $(2): FAIL"; false; }
 
-signoff: finish
+signoff: $(if $(CHANGE),change,finish)
 	@mkdir -p $(OWN)
 	status=0; \
 	signoff run signoff/$(CONFIG).toml --out build/signoff/$(CONFIG) || status=1; \
@@ -355,18 +395,18 @@ own-scan:
 
 # The four-state simulation runs on the synthesised and on the finished netlist, and its bad input (a flop without
 # its reset) is made from the synthesised one, whose register names keep their modules.
-own-xcheck: $(BUILD)/final/$(DESIGN).v
-	@$(call own_check,$(MAKE) -C tests/xcheck check NETLIST=$(CURDIR)/$(BUILD)/synth/$(DESIGN).v OUT=$(CURDIR)/$(OWN)/xcheck && $(MAKE) -C tests/xcheck check broken NETLIST=$(CURDIR)/$(BUILD)/final/$(DESIGN).v BROKEN_NETLIST=$(CURDIR)/$(BUILD)/synth/$(DESIGN).v $(if $(XCHECK_BROKEN_FLOP),BROKEN_FLOP='$(XCHECK_BROKEN_FLOP)') OUT=$(CURDIR)/$(OWN)/xcheck,xcheck)
+own-xcheck: $(DONE)/$(DESIGN).v
+	@$(call own_check,$(MAKE) -C tests/xcheck check NETLIST=$(CURDIR)/$(DONE_SYNTH) OUT=$(CURDIR)/$(OWN)/xcheck && $(MAKE) -C tests/xcheck check broken NETLIST=$(CURDIR)/$(DONE)/$(DESIGN).v BROKEN_NETLIST=$(CURDIR)/$(DONE_SYNTH) $(if $(XCHECK_BROKEN_FLOP),BROKEN_FLOP='$(XCHECK_BROKEN_FLOP)') OUT=$(CURDIR)/$(OWN)/xcheck,xcheck)
 
 # the finished netlist, fillers and taps included
-$(BUILD)/final/$(DESIGN).v: $(BUILD)/final/$(DESIGN).odb tests/scan/netlist.tcl
+$(DONE)/$(DESIGN).v: $(DONE)/$(DESIGN).odb tests/scan/netlist.tcl
 	$(call run_logged,ODB=$(CURDIR)/$< NETLIST=$(CURDIR)/$@ $(OPENROAD) tests/scan/netlist.tcl,$(@D)/netlist.log)
 
 own-floorplan:
 	@$(call own_check,$(OPENROAD_PYTHON) -exit scripts/check_floorplan.py $(FLOORPLAN_CONFIG) $(FINAL_DB),floorplan)
 
 own-clock:
-	@$(call own_check,{ grep -H . $(BUILD)/final/clock.log && grep -q '^clock_report: 0 clocks miss a limit' $(BUILD)/final/clock.log; },clock)
+	@$(call own_check,{ grep -H . $(DONE)/clock.log && grep -q '^clock_report: 0 clocks miss a limit' $(DONE)/clock.log; },clock)
 
 own-vt:
 	@$(call own_check,$(OPENROAD_PYTHON) -exit scripts/check_vt.py $(FINAL_DB),vt)

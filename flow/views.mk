@@ -3,8 +3,8 @@
 VIEWS = $(BUILD)/views
 VIEW_CORNERS = SS TT FF
 TT_LIBS = $(call corner_libs,TT)
-VIEW_DB = $(BUILD)/final/$(DESIGN).odb
-VIEW_SPEF = $(BUILD)/final/$(DESIGN).spef
+VIEW_DB = $(DONE)/$(DESIGN).odb
+VIEW_SPEF = $(DONE)/$(DESIGN).spef
 VIEW_MODES = func shift
 VIEW_FILES = $(addprefix $(VIEWS)/$(DESIGN),.lef .v _pg.v $(VIEW_CORNERS:%=_%.lib) .spef .gds _func.sdc _shift.sdc _scan_chains.txt)
 HANDOFF_SDCS = $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_$(mode)_%.sdc))
@@ -47,7 +47,7 @@ $(VIEWS)/$(DESIGN).spef: $(VIEW_SPEF)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).gds
+$(VIEWS)/$(DESIGN).gds: $(DONE)/$(DESIGN).gds
 	@mkdir -p $(@D)
 	cp $< $@
 

@@ -55,8 +55,22 @@ def sections(path, ignore_taper=False):
     return components, nets
 
 
-def allowed(name, patterns):
-    return any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)
+def segments(routing):
+    """Counts of a net's wire segments and patches by layer and of its vias by name, from its DEF routing text."""
+    found = {}
+    for part in re.split(r"\+ ROUTED |\bNEW ", routing):
+        words = part.replace(";", " ").split()
+        if not words:
+            continue
+        last = words[-1]
+        label = f"via {last}" if last != ")" and not re.fullmatch(r"-?\d+|\*", last) and len(words) > 1 else words[0]
+        key = (label, " ".join(words))
+        found[key] = found.get(key, 0) + 1
+    return found
+
+
+def allowed(name, patterns, exact=()):
+    return name in exact or any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)
 
 
 def main():
@@ -65,10 +79,22 @@ def main():
     parser.add_argument("after")
     parser.add_argument("--allow-net", action="append", default=[])
     parser.add_argument("--allow-inst", action="append", default=[])
+    parser.add_argument("--allow-net-file", help="a change's connection list (flow/reconnect.tcl), whose "
+                        "\"changes NET\" lines name nets allowed to change, each exactly")
     parser.add_argument("--show", type=int, default=20, help="names listed for each kind of change")
     parser.add_argument("--ignore-taper", action="store_true",
                         help="compare the shapes alone, without the TAPER marks of non-default-rule nets")
     args = parser.parse_args()
+
+    listed = set()
+    if args.allow_net_file:
+        with open(args.allow_net_file) as handle:
+            for line in handle:
+                words = line.split()
+                if words[:1] == ["changes"]:
+                    listed.add(words[1].replace("\\", ""))
+        if not listed:
+            raise ValueError(f"{args.allow_net_file}: no line names a changed net")
 
     components_before, nets_before = sections(args.before, args.ignore_taper)
     components_after, nets_after = sections(args.after, args.ignore_taper)
@@ -82,19 +108,30 @@ def main():
     rerouted = sorted(name for name in set(nets_before) & set(nets_after) if nets_before[name] != nets_after[name])
 
     failed = False
-    for label, names, patterns in (
-        ("instances added", added, args.allow_inst),
-        ("instances removed", removed, args.allow_inst),
-        ("instances moved or resized", moved, args.allow_inst),
-        ("nets added", nets_added, args.allow_net),
-        ("nets removed", nets_removed, args.allow_net),
-        ("nets with changed wiring", rerouted, args.allow_net),
+    for label, names, patterns, exact in (
+        ("instances added", added, args.allow_inst, ()),
+        ("instances removed", removed, args.allow_inst, ()),
+        ("instances moved or resized", moved, args.allow_inst, ()),
+        ("nets added", nets_added, args.allow_net, listed),
+        ("nets removed", nets_removed, args.allow_net, listed),
+        ("nets with changed wiring", rerouted, args.allow_net, listed),
     ):
-        outside = [name for name in names if not allowed(name, patterns)]
+        outside = [name for name in names if not allowed(name, patterns, exact)]
         print(f"wire_compare: {label}: {len(names)}, {len(outside)} of them outside the ECO")
         for name in names[:args.show]:
             print(f"  {'outside ' if name in outside else ''}{name}")
         failed = failed or bool(outside)
+    # layers of the wires and vias that differ, over every net
+    layers = {}
+    for name in set(nets_before) | set(nets_after):
+        before = segments(nets_before.get(name, ""))
+        after = segments(nets_after.get(name, ""))
+        for key in set(before) | set(after):
+            difference = abs(before.get(key, 0) - after.get(key, 0))
+            if difference:
+                layers[key[0]] = layers.get(key[0], 0) + difference
+    print("wire_compare: segments and vias that differ, by layer: "
+          + (", ".join(f"{layer} {count}" for layer, count in sorted(layers.items())) or "none"))
     unchanged = len(set(nets_before) & set(nets_after)) - len(rerouted)
     print(f"wire_compare: {unchanged} of {len(nets_before)} nets keep their wiring")
     print(f"wire_compare: {'FAIL' if failed else 'pass'}")
