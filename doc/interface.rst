@@ -375,9 +375,15 @@ not listed read as zero and are ignored on a write.
      - RO
      - 0
      - refused request cycles since the main reset
+   * - 0x10
+     - ID
+     - RO
+     - fixed
+     - [7:0] lanes, [15:8] request interval, [23:16] metal revision
 
 CTRL resets on ``hresetn``. SAMPLES, STALLS and the sources of STATUS reset
-on the main reset.
+on the main reset. ID is a constant of the configuration and the layout, and
+no reset changes it.
 
 .. list-table:: STATUS fields
    :header-rows: 1
@@ -414,6 +420,44 @@ full rate therefore leaves STALLS at zero. Both counters are 32 bits wide and
 wrap. Each counter is updated one ``clk`` edge after the end of the cycle
 that it counts.
 
+ID identifies the configuration and the layout, so that software that
+schedules requests over several units can learn the request interval of each.
+It reads 0x0001_0606 at ``LANES`` = 6 and 0x0001_030C at ``LANES`` = 12.
+
+.. list-table:: ID fields
+   :header-rows: 1
+   :widths: 10 20 14 14 42
+
+   * - Bits
+     - Field
+     - ``LANES`` = 6
+     - ``LANES`` = 12
+     - Meaning
+   * - [7:0]
+     - lanes
+     - 6
+     - 12
+     - number of MAC lanes, ``LANES``
+   * - [15:8]
+     - request interval
+     - 6
+     - 3
+     - P = 36 / ``LANES``, the ``clk`` cycles between requests at full rate
+   * - [23:16]
+     - metal revision
+     - 1
+     - 1
+     - revision of the layout's metal layers
+   * - [31:24]
+     -
+     - 0
+     - 0
+     - zero
+
+Bits [23:16] give the metal revision of the layout, which is 1 in the first
+layout of each configuration that carries ID. A metal-only change of the
+layout raises it, and the other fields stay as they are.
+
 Access rules
 ~~~~~~~~~~~~
 
@@ -432,11 +476,13 @@ a burst is taken as a single transfer.
      - OKAY, no wait state, CTRL takes ``hwdata[0]``
    * - read of CTRL
      - OKAY, no wait state
+   * - read of ID
+     - OKAY, no wait state, also with the main domain in reset
    * - read of STATUS, SAMPLES or STALLS
      - OKAY after wait states while the value is taken from the main domain
    * - read of STATUS, SAMPLES or STALLS with the main domain in reset
      - OKAY, no wait state, STATUS reads 0x0000_0010 and the counters read 0
-   * - write of STATUS, SAMPLES or STALLS
+   * - write of STATUS, SAMPLES, STALLS or ID
      - ERROR
    * - ``hsize`` other than word, at any offset
      - ERROR
@@ -449,6 +495,8 @@ changes no register.
 
 Read data is driven through a multiplexer from the registers during the data
 phase, so a read in the cycle after a write returns the value just written.
+ID is a constant and needs no crossing, so a read of it has no wait state
+in any state of the main domain.
 
 STATUS, SAMPLES and STALLS are held in the main domain. A read of any of
 them holds ``hreadyout`` low while a request crosses to ``clk`` through a

@@ -1,4 +1,6 @@
-module ahb_slave (
+module ahb_slave
+  import resampler_pkg::*;
+(
   input  logic        hclk,
   input  logic        hresetn,
   input  logic        hsel,
@@ -27,6 +29,10 @@ module ahb_slave (
   localparam logic [11:0] STATUS_OFFSET = 12'h004;
   localparam logic [11:0] SAMPLES_OFFSET = 12'h008;
   localparam logic [11:0] STALLS_OFFSET = 12'h00c;
+  localparam logic [11:0] ID_OFFSET = 12'h010;
+
+  // identification: [7:0] LANES, [15:8] the request interval, [23:16] the metal revision, [31:24] zero
+  localparam logic [31:0] ID_WORD = {8'd0, METAL_REVISION, 8'(REQUEST_INTERVAL), 8'(LANES)};
 
   localparam logic [1:0] STATUS_SELECT = 2'd1;
   localparam logic [1:0] SAMPLES_SELECT = 2'd2;
@@ -38,6 +44,8 @@ module ahb_slave (
   logic        transfer;
   logic        ctrl_access;
   logic        counter_read;
+  logic        id_read;
+  logic        identify;
   logic        legal;
   logic        error_first;
   logic        start_read;
@@ -72,10 +80,12 @@ module ahb_slave (
   assign transfer = hsel && htrans[1] && hready;
   assign ctrl_access = haddr == CTRL_OFFSET;
   assign counter_read = !hwrite && (haddr == STATUS_OFFSET || haddr == SAMPLES_OFFSET || haddr == STALLS_OFFSET);
-  assign legal = hsize == 3'b010 && (ctrl_access || counter_read);
+  assign id_read = !hwrite && haddr == ID_OFFSET;
+  assign legal = hsize == 3'b010 && (ctrl_access || counter_read || id_read);
 
   assign start_read = transfer && legal && counter_read && !main_in_reset;
   assign instant_read = transfer && legal && counter_read && main_in_reset;
+  assign identify = transfer && legal && id_read;
   assign complete = waiting && (main_in_reset || (snapshot_request && ack_seen));
   assign error_first = hresp && !hreadyout;
 
@@ -151,9 +161,12 @@ module ahb_slave (
     endcase
   end
 
-  // while the main domain is in reset, STATUS reads only its reset bit and the counters read zero
+  // ID loads in its address phase, with no wait state and no crossing; while the main domain is in reset, STATUS
+  // reads only its reset bit and the counters read zero
   always_ff @(posedge hclk) begin
-    if (instant_read) begin
+    if (identify) begin
+      read_data <= ID_WORD;
+    end else if (instant_read) begin
       read_data <= {27'd0, haddr[3:2] == STATUS_SELECT, 4'd0};
     end else if (complete && main_in_reset) begin
       read_data <= {27'd0, read_select == STATUS_SELECT, 4'd0};

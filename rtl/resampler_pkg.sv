@@ -11,6 +11,9 @@ package resampler_pkg;
   parameter int ROWS_PER_CYCLE = LANES / 6;
   parameter int REQUEST_INTERVAL = 36 / LANES;
 
+  // metal revision of the layout, read in ID[23:16]; a metal-only change that alters the layout sets the next one
+  parameter logic [7:0] METAL_REVISION = 8'd1;
+
   // formats
   parameter int TEXEL_BITS = 16;
   parameter int WEIGHT_BITS = 14;

@@ -132,3 +132,68 @@ The rows run simulates 823 cycles at ``LANES`` = 12 and takes about 0.01 s, agai
 eleven testbench runs together. It also passes at ``LANES`` = 6 (1,039 cycles), but
 signoff/resampler.toml is unchanged. ``--only lock`` passed on the change, and the gate-level
 simulation was not run for it.
+
+Identification register
+-----------------------
+
+The ID register at 0x10 adds one address decode, one term of the legal transfer decode and one
+branch of the read data register to rtl/ahb_slave.sv, and the metal revision to the package. The
+RTL and testbench of that change, before they were committed, were drawn with::
+
+    signoff run signoff/resampler.toml --only lock,design,bench,coverage,mutants -j 4
+    signoff run signoff/resampler_lanes12.toml --only lock,design,bench,coverage,mutants -j 4
+    signoff run signoff/NAME.toml --only mutants --seed N -j 4      (N = 2 and 3, both configurations)
+
+``design``, ``bench``, ``coverage`` and ``mutants`` passed in both configurations, and ``lock`` had
+nothing to compare in this checkout (N/A). Coverage stayed complete, and the new branch is the one
+more branch counted. The figures before are those of the parent commit's RTL and testbench under
+``--only coverage``:
+
+==================  ==================  ==================  ==================  ==================
+Figure              LANES = 6 before    LANES = 6 after     LANES = 12 before   LANES = 12 after
+==================  ==================  ==================  ==================  ==================
+lines               644 of 644          646 of 646          643 of 643          645 of 645
+branches            282 of 282          283 of 283          282 of 282          283 of 283
+==================  ==================  ==================  ==================  ==================
+
+The caught mutants, over all modules and in control logic, with the rows testbench counted at
+``LANES`` = 12:
+
+============  ==================  ==================
+Draw          LANES = 6           LANES = 12
+============  ==================  ==================
+default       29 of 30, 20 of 20  29 of 30, 20 of 20
+``--seed 2``  29 of 30, 20 of 20  29 of 30, 20 of 20
+``--seed 3``  27 of 30, 18 of 20  27 of 30, 18 of 20
+============  ==================  ==================
+
+The survivors are the known ones of the list above: the leading-one search of the sine product
+(every draw), and with ``--seed 3`` bit 3 of its count, the Booth digit pattern 001 of horizontal
+tap 4, ``waiting`` stuck at 1 in the completion of a counter read, and the chip enable of bank 6.
+The ``waiting`` mutant loads the read data register in the main reset only at the edge that ends
+a data phase, so an ID read in the main reset still returns ID. At ``LANES`` = 12 the default draw
+catches 28 of 30 with the main testbench alone, as before. Two drawn mutants lie on the changed
+lines, and both were caught::
+
+    91 (control, default): rtl/ahb_slave.sv:84: 'ctrl_access || counter_read' stuck at 0, in the logic of u_ahb.legal    caught by test=fabric_reset
+    98 (control, --seed 3): rtl/ahb_slave.sv:83: '!hwrite' stuck at 1, in the logic of u_ahb.id_read                    caught by test=registers
+
+No draw placed a mutant on the ID value or its load. Copies of the RTL with one fault each were run
+through ``signoff run signoff/resampler.toml --only bench -j 4`` (the first also with
+signoff/resampler_lanes12.toml). None was committed.
+
+=====================================  ==========================================================================
+Fault in the copy                      First failure
+=====================================  ==========================================================================
+metal revision 0                       ``registers``: ID after reset reads 00000606 in 1 cycles, expected
+                                       00010606 (0000030c for 0001030c at ``LANES`` = 12); ``main_reset`` and
+                                       ``fabric_reset`` fail too
+0x010 unmapped, the parent's RTL       ``registers``: read of 010: done 1 error 1; ``main_reset`` and
+                                       ``fabric_reset`` fail too
+ID not loaded in the main reset        ``main_reset``: ID in the main reset reads 00000014 in 1 cycles,
+                                       expected 00010606
+ID decode ignores ``hwrite``           ``registers``: ID back to back, access 10 (write of 010 size 2): done 1
+                                       error 0 in 1 cycles, and access 11 reads CTRL as 0, not 1
+=====================================  ==========================================================================
+
+The gate-level simulation and the logic and layout checks were not run for this change.
