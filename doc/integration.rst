@@ -1380,3 +1380,109 @@ unit must keep them. And its register-to-register hold leaves 1.4 ps against
 the 6 ps that flat timing may take, less than the release's 3.6 ps, so hold
 inside the block should be timed flat at the texture unit before the block is
 taken as closed there.
+
+Identification register and spare cells (release 1.2)
+-----------------------------------------------------
+
+Release 1.2 adds the read-only register ``ID`` at 0x10 (doc/interface.rst,
+section Registers). Software reads it to learn the configuration of each
+resampler before it schedules requests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Bits
+     - Field
+     - ``resampler``
+     - ``resampler_lanes12``
+   * - [7:0]
+     - ``LANES``
+     - 6
+     - 12
+   * - [15:8]
+     - request interval in ``clk`` cycles
+     - 6
+     - 3
+   * - [23:16]
+     - metal revision
+     - 1
+     - 1
+   * - [31:24]
+     - zero
+     - 0
+     - 0
+   * - word
+     -
+     - 0x0001_0606
+     - 0x0001_030C
+
+A word read is OKAY with no wait state, also while the main domain is in
+reset. A write or a transfer other than a word gets the two-cycle ERROR.
+
+Metal revision
+~~~~~~~~~~~~~~
+
+The metal revision counts the metal-only changes of a configuration's layout,
+and is 1 for the layout that first carries ``ID``. In the layout each of its
+eight bits is driven by a spare cell whose constant input is a tie cell's net
+(``spare_*_lo`` or ``spare_*_hi``), and the RTL holds the same value as
+``METAL_REVISION`` in rtl/resampler_pkg.sv. The next metal-only change must
+raise both together: it sets ``METAL_REVISION``, and its mapping moves the
+constant input of each revision bit whose value changes from the cluster's
+TIELO net to its TIEHI net or back. ``flow/spare_map.py id --revision R``
+writes those moves.
+
+Spare cells
+~~~~~~~~~~~
+
+Every spare instance is named ``spare_`` followed by its cluster (``n`` for
+the field over the AHB slave, ``g`` for the grid) and its kind, for example
+``spare_n13_nand2x1``. Each cluster holds NAND2x1, NOR2x1, INVx1, AOI22x1,
+OAI22x1, XOR2x1 and AO22x1 gates, two SDFHx1 flops, a TIEHIx1 and a TIELOx1,
+all LVT, with every input on the cluster's TIELO net and every output open.
+The spare flops have their clock tied and are on no scan chain, so the scan
+chains are those of section Scan and test mode. build/flow/place/spares.rpt
+(and its twin under build/flow/lanes12) lists each cluster with its position
+and its distance from the AHB slave, and the change's connection list
+(build/flow/change/connections.txt) names every spare that the change used.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``resampler``
+     - ``resampler_lanes12``
+   * - clusters (field, grid)
+     - 41 (28, 13)
+     - 49 (36, 13)
+   * - spare cells
+     - 451
+     - 539
+   * - logic gates within 20 um of the AHB slave
+     - 175
+     - 231
+
+Next metal-only change
+~~~~~~~~~~~~~~~~~~~~~~
+
+A later fix that only moves connections goes the way of the ``ID`` change.
+The base layers, the pins and the outline stay as released, and metal is
+changed on M1 to M4 only.
+
+1. Change the RTL, raise ``METAL_REVISION``, and keep the previous version of
+   each changed module under rtl/base with its design descriptions.
+2. Write the fix as moved connections onto free spares (a new mode of
+   flow/spare_map.py, or a connection list by hand: lines ``connect INSTANCE
+   PIN NET`` and ``changes NET`` for every net whose pins move).
+3. ``make change`` (``make change LANES=12``) maps the change, routes exactly
+   the listed nets on the finished base with every other net's wiring kept,
+   extracts the block and streams it out. flow/reconnect.tcl fails where the
+   nets found changed differ from the list, or where any cell was added,
+   moved or resized, and scripts/wire_compare.py fails where any other net's
+   wiring changed.
+4. ``make signoff`` holds the block to ``[frozen]`` against the base
+   (``base_layers``, ``pins``, ``outline`` and the layers M5 to M7 with their
+   vias), proves it against the new RTL (``equiv``, ``rtl``), runs the bench's
+   gate-level tests and every other check of the release.

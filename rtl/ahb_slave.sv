@@ -31,7 +31,7 @@ module ahb_slave
   localparam logic [11:0] STALLS_OFFSET = 12'h00c;
   localparam logic [11:0] ID_OFFSET = 12'h010;
 
-  // identification: [7:0] LANES, [15:8] the request interval, [23:16] the metal revision, [31:24] zero
+  // identification word
   localparam logic [31:0] ID_WORD = {8'd0, METAL_REVISION, 8'(REQUEST_INTERVAL), 8'(LANES)};
 
   localparam logic [1:0] STATUS_SELECT = 2'd1;
@@ -161,8 +161,8 @@ module ahb_slave
     endcase
   end
 
-  // ID loads in its address phase, with no wait state and no crossing; while the main domain is in reset, STATUS
-  // reads only its reset bit and the counters read zero
+  // ID loads in its address phase, with no wait state and no crossing. While the main domain is in reset, STATUS
+  // reads only its reset bit and the counters read zero.
   always_ff @(posedge hclk) begin
     if (identify) begin
       read_data <= ID_WORD;

@@ -11,7 +11,8 @@ package resampler_pkg;
   parameter int ROWS_PER_CYCLE = LANES / 6;
   parameter int REQUEST_INTERVAL = 36 / LANES;
 
-  // metal revision of the layout, read in ID[23:16]; a metal-only change that alters the layout sets the next one
+  // Metal revision of the layout, read in ID[23:16]. Each metal-only change of the layout raises it, and moves the
+  // revision cells' tie inputs to match.
   parameter logic [7:0] METAL_REVISION = 8'd1;
 
   // formats

@@ -2,9 +2,16 @@ include = "signoff/resampler.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/synth/resampler.v"
-odb = "build/flow/final/resampler.odb"
-gds = "build/flow/final/resampler.gds"
+synth = "build/flow/change/synth/resampler.v"
+odb = "build/flow/change/resampler.odb"
+gds = "build/flow/change/resampler.gds"
+
+# the identification register, a metal-only change on the finished base
+[frozen]
+start = "build/flow/final/resampler.odb"
+keep = ["base_layers", "pins", "outline"]
+layers = ["M6", "M7", "V5", "V6"]
+reason = "the identification register is mapped onto spare cells of the base and routed on M1 to M5, the layers that the trial reconnections changed"
 
 [[mode]]
 name = "func"

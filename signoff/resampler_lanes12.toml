@@ -2,9 +2,16 @@ include = "signoff/resampler_lanes12.limits.toml"
 design = "design_lanes12.json"
 
 [files]
-synth = "build/flow/lanes12/synth/resampler.v"
-odb = "build/flow/lanes12/final/resampler.odb"
-gds = "build/flow/lanes12/final/resampler.gds"
+synth = "build/flow/lanes12/change/synth/resampler.v"
+odb = "build/flow/lanes12/change/resampler.odb"
+gds = "build/flow/lanes12/change/resampler.gds"
+
+# the identification register, a metal-only change on the finished base
+[frozen]
+start = "build/flow/lanes12/final/resampler.odb"
+keep = ["base_layers", "pins", "outline"]
+layers = ["M6", "M7", "V5", "V6"]
+reason = "the identification register is mapped onto spare cells of the base and routed on M1 to M5, the layers that the trial reconnections changed"
 
 [[mode]]
 name = "func"

@@ -102,6 +102,31 @@ LANES=12` under build/flow/lanes12/views/, and its integration notes are doc/int
 at LANES = 12. Commits after 9f2a1ae add records, documents and the project's own scripts, and change no flow stage; one makes
 the own clock check log the report it reads.
 
+## Release 1.2, in progress
+
+Release 1.2 adds the read-only identification register `ID` at 0x10 (0x0001_0606 at six lanes, 0x0001_030C at
+twelve) to both configurations, as a metal-only change on bases that carry spare cells (doc/plan.rst, section
+Identification register on spare cells). It is not released yet. What stands:
+
+- The bases are signed off at the base commit 37c2840 (flow of c3e30f0, RTL and bench of releases 1.0 and 1.1):
+  `make signoff` and `make signoff LANES=12` in the working build gave SIGNOFF PASS, 29 checks each, and every own
+  check passed; `signoff run --record` renewed both levels' rows in runs/signoff.csv (runs/spares.rst). Each
+  base has 41 and 49 spare clusters (451 and 539 cells, 0.85% of the cells) and lost no margin against its release.
+- The trial reconnection of four spare gates on each base (`make spare-trial`, `make spare-trial-signoff`)
+  changed exactly the seven listed nets and passed `signoff` routing, DRC, LVS and `frozen` with M6, M7, V5 and V6
+  held; at six lanes M5 and V4 were unchanged too.
+- The new RTL and testbench passed design, bench, coverage and mutants in both configurations (runs/mutants.rst).
+- The change is a stage on each finished base (`make change`, flow/change.mk), and `make signoff` now builds the
+  base from design_base.json (rtl/base holds the base's AHB slave and package) and then the change, and signs off
+  the changed block with `[frozen]` against the base. The bases rebuilt from design_base.json synthesised to the
+  base runs' netlists byte for byte.
+
+Open: the change's sign-off, the views of the changed blocks and the release runs from fresh clones
+(runs/id-change.rst gives where the change stands).
+
+Releases 1.0 and 1.1 are built from their own commits (`git checkout 3618d5c` and `git checkout 9f2a1ae`, then
+`make signoff` or `make signoff LANES=12`); from commit fd0b619 on, `make signoff` builds the base and the change.
+
 ## Derivative at LANES = 12
 
 `resampler_lanes12` is the frozen RTL at `LANES` = 12, which takes one request every 3 cycles, so that eight
