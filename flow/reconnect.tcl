@@ -60,21 +60,23 @@ foreach object $released {
 }
 
 # a net left with no pins at all would hold a floating wire
-foreach net [eco_route::reconnected_nets] {
+set reconnected [eco_route::reconnected_nets]
+foreach net $reconnected {
   if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
     error "reconnect: net [$net getName] has no pin left"
   }
 }
 
-set found [lsort [lmap net [eco_route::reconnected_nets] {$net getName}]]
+set found [lsort [lmap net $reconnected {$net getName}]]
 set listed [lsort -unique $listed]
 if {$found ne $listed} {
   puts "reconnect: nets found changed: $found"
   puts "reconnect: nets listed: $listed"
   error "reconnect: the nets whose pins changed are not the nets listed"
 }
-if {[llength [eco_route::changed_insts $placed]]} {
-  error "reconnect: [llength [eco_route::changed_insts $placed]] instances were added, moved or resized"
+set moved [llength [eco_route::changed_insts $placed]]
+if {$moved} {
+  error "reconnect: $moved instances were added, moved or resized"
 }
 puts "reconnect: $moves pins moved, [llength $found] nets changed, as listed"
 
