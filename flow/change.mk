@@ -26,9 +26,10 @@ $(CHANGE_DIR)/registers.rpt: $(CHANGE_DIR)/synth/$(DESIGN).v $(BUILD)/synth/$(DE
 	mv $@.new $@
 
 # the change mapped onto spare cells, as moved connections
-$(CHANGE_DIR)/connections.txt: $(BUILD)/final/$(DESIGN).odb $(CHANGE_DIR)/registers.rpt flow/spare_map.py $(CHANGE_JSON)
-	$(call run_logged,$(OPENROAD_PYTHON) flow/spare_map.py id $< $@ --lanes $(or $(LANES),6) --revision $(METAL_REVISION),$(CHANGE_DIR)/map.log)
-	grep 'spare gates used\|nets changed' $(CHANGE_DIR)/map.log
+# flow/spare_avoid.txt names the spare gates whose pins the detailed router could not reach in an earlier run
+$(CHANGE_DIR)/connections.txt: $(BUILD)/final/$(DESIGN).odb $(CHANGE_DIR)/registers.rpt flow/spare_map.py flow/spare_avoid.txt $(CHANGE_JSON)
+	$(call run_logged,$(OPENROAD_PYTHON) flow/spare_map.py id $< $@ --lanes $(or $(LANES),6) --revision $(METAL_REVISION) --avoid flow/spare_avoid.txt,$(CHANGE_DIR)/map.log)
+	grep 'spare gates used\|spare gates avoided\|nets changed' $(CHANGE_DIR)/map.log
 
 # the nets whose pins moved routed again, the rest held
 $(CHANGE_DIR)/routed.odb: $(CHANGE_DIR)/connections.txt flow/reconnect.tcl flow/eco_route.tcl $(TIMING_INPUTS) | $(FAST_LIBS) $(DRIVER_SLOW_LIB) $(DRIVER_FAST_LIB)
@@ -39,7 +40,10 @@ $(CHANGE_DIR)/routed.odb: $(CHANGE_DIR)/connections.txt flow/reconnect.tcl flow/
 $(CHANGE_DIR)/$(DESIGN).odb: $(CHANGE_DIR)/routed.odb flow/change_finish.tcl flow/rename.tcl
 	$(call run_logged,IN_DB=$< OUT_DB=$@ OUT_DEF=$(@D)/$(DESIGN).def REPORT_DIR=$(@D) CLOCK_TREE_BUILT=1 $(OPENROAD) flow/change_finish.tcl,$(@D)/finish.log)
 
+# no router marker left, and no net changed but those listed
 $(CHANGE_DIR)/compare.rpt: $(CHANGE_DIR)/$(DESIGN).odb scripts/wire_compare.py
+	test -f $(CHANGE_DIR)/drc.rpt
+	test ! -s $(CHANGE_DIR)/drc.rpt || { echo "change: router markers remain in $(CHANGE_DIR)/drc.rpt"; false; }
 	python3 scripts/wire_compare.py $(BUILD)/final/$(DESIGN).def $(CHANGE_DIR)/$(DESIGN).def --allow-net-file $(CHANGE_DIR)/connections.txt | tee $@.new
 	mv $@.new $@
 

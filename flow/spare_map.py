@@ -1,6 +1,6 @@
 """Map a change onto the spare cells of a finished block, as a list of moved connections.
 
-usage: openroad -python flow/spare_map.py trial|id IN.odb OUT.connections [--lanes N] [--revision R]
+usage: openroad -python flow/spare_map.py trial|id IN.odb OUT.connections [--lanes N] [--revision R] [--avoid FILE]
 
 The output holds "connect INSTANCE PIN NET" lines, read by flow/reconnect.tcl, and "changes NET" lines naming
 every net whose pins the change moves. No cell is added, removed, moved or resized.
@@ -39,6 +39,8 @@ parser.add_argument("output")
 parser.add_argument("--lanes", type=int, default=6)
 parser.add_argument("--revision", type=int, default=1)
 parser.add_argument("--prefix", default=os.environ.get("SPARE_PREFIX", "spare_"))
+parser.add_argument("--avoid", help="a file of lines \"LANES INSTANCE\" (# starts a comment): spare gates of that "
+                    "configuration left unused, each one whose pin the detailed router could not reach")
 arguments = parser.parse_args()
 
 db = odb.dbDatabase.create()
@@ -121,6 +123,27 @@ for cluster, entry in clusters.items():
                   for iterm in gate.getITerms() if iterm.isInputSignal()]
         if output.getNet() is not None or any(net != entry["low"] for net in inputs):
             entry["gates"][kind] = None
+
+# gates the detailed router could not reach in an earlier run of the change, named in the avoid file
+if arguments.avoid:
+    avoided = []
+    with open(arguments.avoid) as lines:
+        for number, line in enumerate(lines, 1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            if len(words) != 2 or not words[0].isdigit():
+                fail(f"{arguments.avoid}:{number}: can't read \"{line.strip()}\"")
+            if int(words[0]) != arguments.lanes:
+                continue
+            cluster, member = words[1].rsplit("_", 1)
+            gates = clusters.get(cluster, {}).get("gates", {})
+            kind = next((kind for kind, gate in gates.items() if gate is not None and gate.getName() == words[1]), None)
+            if kind is None:
+                fail(f"{arguments.avoid}:{number}: {words[1]} is no free spare gate of this block")
+            gates[kind] = None
+            avoided.append(words[1])
+    print(f"spare_map: {len(avoided)} spare gates avoided ({arguments.avoid}): {' '.join(avoided) or 'none'}")
 
 connections = []
 changed = set()
