@@ -26,19 +26,29 @@ $(CHANGE_DIR)/registers.rpt: $(CHANGE_DIR)/synth/$(DESIGN).v $(BUILD)/synth/$(DE
 	mv $@.new $@
 
 # the change mapped onto spare cells, as moved connections
-# flow/spare_avoid.txt names the spare gates whose pins the detailed router could not reach in an earlier run
-$(CHANGE_DIR)/connections.txt: $(BUILD)/final/$(DESIGN).odb $(CHANGE_DIR)/registers.rpt flow/spare_map.py flow/spare_avoid.txt $(CHANGE_JSON)
-	$(call run_logged,$(OPENROAD_PYTHON) flow/spare_map.py id $< $@ --lanes $(or $(LANES),6) --revision $(METAL_REVISION) --avoid flow/spare_avoid.txt,$(CHANGE_DIR)/map.log)
+# flow/spare_avoid.txt names the spare gates whose pins the detailed router could not reach in an earlier run. Like
+# the base's stages, each stage of the change runs again when the content of its inputs changes, not their dates.
+$(CHANGE_DIR)/map.sha256: $(BUILD)/final/$(DESIGN).odb $(CHANGE_DIR)/registers.rpt flow/spare_map.py flow/spare_avoid.txt $(CHANGE_JSON) FORCE
+	$(call stamp,$(or $(LANES),6) $(METAL_REVISION))
+
+$(CHANGE_DIR)/connections.txt: $(CHANGE_DIR)/map.sha256
+	$(call run_logged,$(OPENROAD_PYTHON) flow/spare_map.py id $(BUILD)/final/$(DESIGN).odb $@ --lanes $(or $(LANES),6) --revision $(METAL_REVISION) --avoid flow/spare_avoid.txt,$(CHANGE_DIR)/map.log)
 	grep 'spare gates used\|spare gates avoided\|nets changed' $(CHANGE_DIR)/map.log
 
 # the nets whose pins moved routed again, the rest held
-$(CHANGE_DIR)/routed.odb: $(CHANGE_DIR)/connections.txt flow/reconnect.tcl flow/eco_route.tcl $(TIMING_INPUTS) | $(FAST_LIBS) $(DRIVER_SLOW_LIB) $(DRIVER_FAST_LIB)
-	$(call run_logged,IN_DB=$(BUILD)/final/$(DESIGN).odb CONNECTIONS=$< OUT_DB=$@ OUT_DEF=$(@D)/routed.def REPORT_DIR=$(@D) ECO_TOP_LAYER=$(CHANGE_TOP_LAYER) CLOCK_TREE_BUILT=1 $(OPENROAD) flow/reconnect.tcl,$(@D)/reconnect.log)
+$(CHANGE_DIR)/route.sha256: $(BUILD)/final/$(DESIGN).odb $(CHANGE_DIR)/connections.txt flow/reconnect.tcl flow/eco_route.tcl $(TIMING_INPUTS) FORCE
+	$(call stamp,$(TIMING_SETTINGS) $(ROUTING_ADJUSTMENT) $(CHANGE_TOP_LAYER))
+
+$(CHANGE_DIR)/routed.odb: $(CHANGE_DIR)/route.sha256 | $(FAST_LIBS) $(DRIVER_SLOW_LIB) $(DRIVER_FAST_LIB)
+	$(call run_logged,IN_DB=$(BUILD)/final/$(DESIGN).odb CONNECTIONS=$(CHANGE_DIR)/connections.txt OUT_DB=$@ OUT_DEF=$(@D)/routed.def REPORT_DIR=$(@D) ECO_TOP_LAYER=$(CHANGE_TOP_LAYER) CLOCK_TREE_BUILT=1 $(OPENROAD) flow/reconnect.tcl,$(@D)/reconnect.log)
 	grep '^reconnect\|DRT-0199\|Number of violations' $(@D)/reconnect.log | tail -n 4
 
 # extraction and checks, fill unchanged
-$(CHANGE_DIR)/$(DESIGN).odb: $(CHANGE_DIR)/routed.odb flow/change_finish.tcl flow/rename.tcl
-	$(call run_logged,IN_DB=$< OUT_DB=$@ OUT_DEF=$(@D)/$(DESIGN).def REPORT_DIR=$(@D) CLOCK_TREE_BUILT=1 $(OPENROAD) flow/change_finish.tcl,$(@D)/finish.log)
+$(CHANGE_DIR)/finish.sha256: $(CHANGE_DIR)/routed.odb flow/change_finish.tcl flow/rename.tcl FORCE
+	$(call stamp)
+
+$(CHANGE_DIR)/$(DESIGN).odb: $(CHANGE_DIR)/finish.sha256
+	$(call run_logged,IN_DB=$(CHANGE_DIR)/routed.odb OUT_DB=$@ OUT_DEF=$(@D)/$(DESIGN).def REPORT_DIR=$(@D) CLOCK_TREE_BUILT=1 $(OPENROAD) flow/change_finish.tcl,$(@D)/finish.log)
 
 # no router marker left, and no net changed but those listed
 $(CHANGE_DIR)/compare.rpt: $(CHANGE_DIR)/$(DESIGN).odb scripts/wire_compare.py
