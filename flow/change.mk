@@ -11,7 +11,7 @@ CHANGE_JSON = design$(SUFFIX).json
 CHANGE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(CHANGE_JSON)"))["files"]))')
 CHANGE_DEFINES = $(shell python3 -c 'import json; print(" ".join(f"{k}={v}" for k, v in (json.load(open("$(CHANGE_JSON)")).get("defines") or {}).items()))')
 
-change: $(CHANGE_DIR)/$(DESIGN).gds $(CHANGE_DIR)/clock.rpt $(CHANGE_DIR)/compare.rpt
+change: $(CHANGE_DIR)/$(DESIGN).gds $(CHANGE_DIR)/clock.rpt $(CHANGE_DIR)/compare.rpt $(CHANGE_DIR)/shorts.rpt
 
 # synthesis of the new RTL, the netlist that equiv compares the changed block with
 $(CHANGE_DIR)/synth/inputs.sha256: $(CHANGE_RTL) flow/synth.tcl FORCE | $(SLOW_LIBS)
@@ -55,6 +55,13 @@ $(CHANGE_DIR)/compare.rpt: $(CHANGE_DIR)/$(DESIGN).odb scripts/wire_compare.py
 	test -f $(CHANGE_DIR)/drc.rpt
 	test ! -s $(CHANGE_DIR)/drc.rpt || { echo "change: router markers remain in $(CHANGE_DIR)/drc.rpt"; false; }
 	python3 scripts/wire_compare.py $(BUILD)/final/$(DESIGN).def $(CHANGE_DIR)/$(DESIGN).def --allow-net-file $(CHANGE_DIR)/connections.txt | tee $@.new
+	mv $@.new $@
+
+# no changed net's wiring on another net's (flow/change_shorts.py), which the router does not report against the
+# FIXED wiring it was handed
+$(CHANGE_DIR)/shorts.rpt: $(CHANGE_DIR)/$(DESIGN).odb $(CHANGE_DIR)/connections.txt flow/change_shorts.py
+	$(OPENROAD_PYTHON) -exit flow/change_shorts.py $< $(CHANGE_DIR)/connections.txt --lanes $(or $(LANES),6) > $@.new 2>&1 || { grep '^change_shorts' $@.new; false; }
+	grep '^change_shorts' $@.new
 	mv $@.new $@
 
 $(CHANGE_DIR)/clock.rpt: $(CHANGE_DIR)/$(DESIGN).odb flow/clock_report.tcl

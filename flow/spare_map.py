@@ -240,17 +240,22 @@ else:
         units.append((f"u_ahb.read_data[{bit}]_reg", bit))
     units += [("hreadyout_reg", "ready"), ("hresp_reg", "resp")]
 
-    # identify_n in three copies, by position along the registers
+    # identify_n in three copies, by position along the registers, and identify again from each, so that the one
+    # spare gate that decodes identify drives four inputs rather than every register's (with one net to all of them
+    # its slew at the twelve-lane change's sign-off was 0.37 ns at 17 pins, over the 0.32 ns limit)
     units.sort(key=lambda unit: centre(inst(unit[0]))[0])
     identify_n = []
+    identify_near = []
     for index in range(3):
         group = units[index * len(units) // 3:(index + 1) * len(units) // 3]
         group_centre = (sum(centre(inst(name))[0] for name, _ in group) / len(group),
                         sum(centre(inst(name))[1] for name, _ in group) / len(group))
         identify_n.append(gate("inv", [identify], f"eco_id_identify_n_{index}", group_centre))
+        identify_near.append(gate("inv", [identify_n[-1]], f"eco_id_identify_{index}", group_centre))
 
     for index, (register, role) in enumerate(units):
         copy = identify_n[min(2, index * 3 // len(units))]
+        identify = identify_near[min(2, index * 3 // len(units))]
         base = pin_net(register, "D")
         new = f"eco_id_next_{re.sub(r'[^A-Za-z0-9]+', '_', register).strip('_')}"
         place = centre(inst(register))
