@@ -1464,25 +1464,519 @@ and its distance from the AHB slave, and the change's connection list
      - 175
      - 231
 
+Spare-cell map
+~~~~~~~~~~~~~~
+
+Each cluster of each configuration, with the logic gates that the ``ID``
+change used in it and what remains free. The tables were written by
+scripts/spare_map_table.py from each configuration's spare report
+(build/flow/place/spares.rpt and its twin under build/flow/lanes12) and the
+change's connection list (build/flow/change/connections.txt and its twin) of
+the change runs in runs/id-change.rst; field clusters (``near``) stand on an
+8 um pitch over the AHB slave by the south edge, grid clusters on a 30 um
+pitch over the rest of the core. Positions are the report's: the spot the
+spare stage chose for each cluster.
+
+.. list-table:: resampler
+   :header-rows: 1
+   :widths: 16 10 18 42 14
+
+   * - cluster
+     - kind
+     - x, y (um)
+     - gates used by the change
+     - gates free
+   * - spare_n00
+     - near
+     - 13.76, 4.99
+     - --
+     - 7 of 7
+   * - spare_n01
+     - near
+     - 11.06, 10.56
+     - --
+     - 7 of 7
+   * - spare_n02
+     - near
+     - 11.06, 24.23
+     - --
+     - 7 of 7
+   * - spare_n03
+     - near
+     - 18.93, 4.99
+     - --
+     - 7 of 7
+   * - spare_n04
+     - near
+     - 18.93, 10.56
+     - --
+     - 7 of 7
+   * - spare_n05
+     - near
+     - 16.23, 24.23
+     - --
+     - 7 of 7
+   * - spare_n06
+     - near
+     - 29.50, 4.99
+     - xor2, ao22
+     - 5 of 7
+   * - spare_n07
+     - near
+     - 29.50, 10.56
+     - ao22
+     - 6 of 7
+   * - spare_n08
+     - near
+     - 29.50, 21.53
+     - --
+     - 7 of 7
+   * - spare_n09
+     - near
+     - 34.67, 4.99
+     - nand2, nor2, inv, oai22, xor2, ao22
+     - 1 of 7
+   * - spare_n10
+     - near
+     - 34.67, 10.56
+     - ao22
+     - 6 of 7
+   * - spare_n11
+     - near
+     - 42.54, 4.99
+     - nand2, nor2, inv, oai22, xor2, ao22
+     - 1 of 7
+   * - spare_n12
+     - near
+     - 42.54, 10.56
+     - nand2, nor2, ao22
+     - 4 of 7
+   * - spare_n13
+     - near
+     - 50.41, 4.99
+     - nand2, inv, aoi22, oai22, xor2, ao22
+     - 1 of 7
+   * - spare_n14
+     - near
+     - 50.41, 10.56
+     - nand2, nor2, inv, aoi22, oai22, xor2, ao22
+     - 0 of 7
+   * - spare_n15
+     - near
+     - 53.11, 24.23
+     - ao22
+     - 6 of 7
+   * - spare_n16
+     - near
+     - 55.58, 4.99
+     - nand2, nor2, inv, aoi22, oai22, xor2, ao22
+     - 0 of 7
+   * - spare_n17
+     - near
+     - 58.28, 10.56
+     - nand2, nor2, aoi22, oai22, xor2, ao22
+     - 1 of 7
+   * - spare_n18
+     - near
+     - 58.28, 24.23
+     - ao22
+     - 6 of 7
+   * - spare_n19
+     - near
+     - 68.85, 4.99
+     - nand2, nor2, inv, aoi22, oai22, xor2, ao22
+     - 0 of 7
+   * - spare_n20
+     - near
+     - 68.85, 10.56
+     - nand2, nor2, inv, aoi22, oai22, xor2, ao22
+     - 0 of 7
+   * - spare_n21
+     - near
+     - 66.15, 24.23
+     - ao22
+     - 6 of 7
+   * - spare_n22
+     - near
+     - 74.02, 4.99
+     - nor2, inv, aoi22, oai22, xor2, ao22
+     - 1 of 7
+   * - spare_n23
+     - near
+     - 74.02, 10.56
+     - nand2, inv, oai22, xor2, ao22
+     - 2 of 7
+   * - spare_n24
+     - near
+     - 71.32, 24.23
+     - ao22
+     - 6 of 7
+   * - spare_n25
+     - near
+     - 84.59, 4.99
+     - nand2, ao22
+     - 5 of 7
+   * - spare_n26
+     - near
+     - 84.59, 10.56
+     - ao22
+     - 6 of 7
+   * - spare_n27
+     - near
+     - 84.59, 21.53
+     - ao22
+     - 6 of 7
+   * - spare_g28
+     - grid
+     - 6.65, 37.79
+     - --
+     - 7 of 7
+   * - spare_g29
+     - grid
+     - 38.33, 37.79
+     - --
+     - 7 of 7
+   * - spare_g30
+     - grid
+     - 64.61, 37.79
+     - --
+     - 7 of 7
+   * - spare_g31
+     - grid
+     - 104.39, 6.47
+     - --
+     - 7 of 7
+   * - spare_g32
+     - grid
+     - 112.49, 51.29
+     - --
+     - 7 of 7
+   * - spare_g33
+     - grid
+     - 138.77, 11.87
+     - --
+     - 7 of 7
+   * - spare_g34
+     - grid
+     - 125.27, 45.89
+     - --
+     - 7 of 7
+   * - spare_g35
+     - grid
+     - 125.27, 74.51
+     - --
+     - 7 of 7
+   * - spare_g36
+     - grid
+     - 125.27, 111.23
+     - --
+     - 7 of 7
+   * - spare_g37
+     - grid
+     - 162.35, 17.27
+     - --
+     - 7 of 7
+   * - spare_g38
+     - grid
+     - 170.45, 43.19
+     - --
+     - 7 of 7
+   * - spare_g39
+     - grid
+     - 170.45, 74.51
+     - --
+     - 7 of 7
+   * - spare_g40
+     - grid
+     - 170.45, 111.23
+     - --
+     - 7 of 7
+
+41 clusters, 78 of 287 logic gates used, 209 free (with every cluster's two flops, TIEHI and TIELO).
+
+.. list-table:: resampler_lanes12
+   :header-rows: 1
+   :widths: 16 10 18 42 14
+
+   * - cluster
+     - kind
+     - x, y (um)
+     - gates used by the change
+     - gates free
+   * - spare_n00
+     - near
+     - 5.66, 7.22
+     - --
+     - 7 of 7
+   * - spare_n01
+     - near
+     - 5.66, 11.85
+     - --
+     - 7 of 7
+   * - spare_n02
+     - near
+     - 5.66, 16.48
+     - --
+     - 7 of 7
+   * - spare_n03
+     - near
+     - 16.48, 7.22
+     - --
+     - 7 of 7
+   * - spare_n04
+     - near
+     - 16.48, 11.85
+     - --
+     - 7 of 7
+   * - spare_n05
+     - near
+     - 16.48, 16.48
+     - --
+     - 7 of 7
+   * - spare_n06
+     - near
+     - 21.89, 7.22
+     - --
+     - 7 of 7
+   * - spare_n07
+     - near
+     - 21.89, 11.85
+     - --
+     - 7 of 7
+   * - spare_n08
+     - near
+     - 21.89, 16.48
+     - --
+     - 7 of 7
+   * - spare_n09
+     - near
+     - 32.70, 7.22
+     - xor2
+     - 6 of 7
+   * - spare_n10
+     - near
+     - 32.70, 11.85
+     - --
+     - 7 of 7
+   * - spare_n11
+     - near
+     - 32.70, 16.48
+     - --
+     - 7 of 7
+   * - spare_n12
+     - near
+     - 38.12, 7.22
+     - nor2, inv, xor2, ao22
+     - 3 of 7
+   * - spare_n13
+     - near
+     - 38.12, 11.85
+     - nand2, nor2
+     - 5 of 7
+   * - spare_n14
+     - near
+     - 38.12, 19.18
+     - --
+     - 7 of 7
+   * - spare_n15
+     - near
+     - 48.93, 7.22
+     - nand2, nor2, inv, xor2, ao22
+     - 2 of 7
+   * - spare_n16
+     - near
+     - 48.93, 11.85
+     - ao22
+     - 6 of 7
+   * - spare_n17
+     - near
+     - 48.93, 19.18
+     - ao22
+     - 6 of 7
+   * - spare_n18
+     - near
+     - 57.04, 7.22
+     - nand2, nor2, oai22, xor2, ao22
+     - 2 of 7
+   * - spare_n19
+     - near
+     - 57.04, 11.85
+     - nand2, nor2, ao22
+     - 4 of 7
+   * - spare_n20
+     - near
+     - 57.04, 16.48
+     - nand2, nor2, ao22
+     - 4 of 7
+   * - spare_n21
+     - near
+     - 67.86, 7.22
+     - nand2, nor2, inv, aoi22, oai22, xor2, ao22
+     - 0 of 7
+   * - spare_n22
+     - near
+     - 67.86, 11.85
+     - nand2, nor2, aoi22, oai22, ao22
+     - 2 of 7
+   * - spare_n23
+     - near
+     - 67.86, 16.48
+     - ao22
+     - 6 of 7
+   * - spare_n24
+     - near
+     - 73.27, 7.22
+     - nand2, nor2, inv, aoi22, oai22, xor2, ao22
+     - 0 of 7
+   * - spare_n25
+     - near
+     - 73.27, 11.85
+     - nor2, inv, aoi22, xor2, ao22
+     - 2 of 7
+   * - spare_n26
+     - near
+     - 73.27, 16.48
+     - ao22
+     - 6 of 7
+   * - spare_n27
+     - near
+     - 84.08, 7.22
+     - nand2, nor2, inv, aoi22, oai22, xor2, ao22
+     - 0 of 7
+   * - spare_n28
+     - near
+     - 84.08, 11.85
+     - nand2, inv, xor2, ao22
+     - 3 of 7
+   * - spare_n29
+     - near
+     - 84.08, 16.48
+     - ao22
+     - 6 of 7
+   * - spare_n30
+     - near
+     - 89.50, 7.22
+     - nand2, nor2, inv, oai22, xor2, ao22
+     - 1 of 7
+   * - spare_n31
+     - near
+     - 89.50, 11.85
+     - nand2, inv, xor2, ao22
+     - 3 of 7
+   * - spare_n32
+     - near
+     - 89.50, 16.48
+     - ao22
+     - 6 of 7
+   * - spare_n33
+     - near
+     - 97.61, 7.22
+     - ao22
+     - 6 of 7
+   * - spare_n34
+     - near
+     - 97.61, 11.85
+     - ao22
+     - 6 of 7
+   * - spare_n35
+     - near
+     - 97.61, 16.48
+     - ao22
+     - 6 of 7
+   * - spare_g36
+     - grid
+     - 7.46, 42.92
+     - --
+     - 7 of 7
+   * - spare_g37
+     - grid
+     - 56.96, 37.52
+     - --
+     - 7 of 7
+   * - spare_g38
+     - grid
+     - 71.36, 37.52
+     - --
+     - 7 of 7
+   * - spare_g39
+     - grid
+     - 118.16, 7.28
+     - --
+     - 7 of 7
+   * - spare_g40
+     - grid
+     - 118.16, 51.02
+     - --
+     - 7 of 7
+   * - spare_g41
+     - grid
+     - 140.66, 7.28
+     - --
+     - 7 of 7
+   * - spare_g42
+     - grid
+     - 129.86, 56.42
+     - --
+     - 7 of 7
+   * - spare_g43
+     - grid
+     - 129.86, 83.96
+     - --
+     - 7 of 7
+   * - spare_g44
+     - grid
+     - 129.86, 116.90
+     - --
+     - 7 of 7
+   * - spare_g45
+     - grid
+     - 168.56, 12.68
+     - --
+     - 7 of 7
+   * - spare_g46
+     - grid
+     - 176.66, 56.42
+     - --
+     - 7 of 7
+   * - spare_g47
+     - grid
+     - 176.66, 78.56
+     - --
+     - 7 of 7
+   * - spare_g48
+     - grid
+     - 176.66, 116.90
+     - --
+     - 7 of 7
+
+49 clusters, 77 of 343 logic gates used, 266 free (with every cluster's two flops, TIEHI and TIELO).
+
 Next metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~
 
 A later fix that only moves connections goes the way of the ``ID`` change.
 The base layers, the pins and the outline stay as released, and metal is
-changed on M1 to M4 only.
+changed on M1 to M5 and the vias V1 to V4 only; M6, M7, V5 and V6 are held.
 
 1. Change the RTL, raise ``METAL_REVISION``, and keep the previous version of
    each changed module under rtl/base with its design descriptions.
 2. Write the fix as moved connections onto free spares (a new mode of
    flow/spare_map.py, or a connection list by hand: lines ``connect INSTANCE
-   PIN NET`` and ``changes NET`` for every net whose pins move).
+   PIN NET`` and ``changes NET`` for every net whose pins move). Gates that
+   an earlier route could not reach are named in flow/spare_avoid.txt and
+   left unused.
 3. ``make change`` (``make change LANES=12``) maps the change, routes exactly
-   the listed nets on the finished base with every other net's wiring kept,
-   extracts the block and streams it out. flow/reconnect.tcl fails where the
-   nets found changed differ from the list, or where any cell was added,
-   moved or resized, and scripts/wire_compare.py fails where any other net's
-   wiring changed.
+   the listed nets on the finished base, extracts the block and streams it
+   out. Every other net is handed to the detailed router as FIXED wiring and
+   gets its own wire back after the route, and the layers above
+   ``CHANGE_TOP_LAYER`` (M5) are blocked for the route (flow/eco_route.tcl).
+   flow/reconnect.tcl fails where the nets found changed differ from the
+   list, or where any cell was added, moved or resized; the stage stops
+   where a router marker remains, and scripts/wire_compare.py fails where
+   any other net's wiring changed; flow/change_shorts.py fails where a changed net's
+   wiring overlaps another net's, which the router does not report against
+   FIXED wiring, and names the spare pin next to it for flow/spare_avoid.txt.
 4. ``make signoff`` holds the block to ``[frozen]`` against the base
-   (``base_layers``, ``pins``, ``outline`` and the layers M5 to M7 with their
-   vias), proves it against the new RTL (``equiv``, ``rtl``), runs the bench's
-   gate-level tests and every other check of the release.
+   (``base_layers``, ``pins``, ``outline``, and M6, M7, V5 and V6), proves it
+   against the new RTL (``equiv``, ``rtl``), runs the bench's gate-level
+   tests and every other check of the release.

@@ -11,9 +11,9 @@ overlaps one of another net on the same layer is a short. Each is printed with t
 net nearest to it, as a line that flow/spare_avoid.txt can take, and the script then fails.
 
 Drawn: path segments at their layer's width, or their rule's width where a path has one, extended at each end by
-half the width or by the point's own extension; vias as their cut and metal boxes. Not drawn: the small patch
-rectangles that the router adds to some paths (the decoder here gives no offsets for them), cell pins and
-obstructions, and spacing, which is the sign-off DRC's. So a pass means no short among the drawn shapes only.
+half the width or by the point's own extension; vias as their cut and metal boxes; the patch rectangles that the
+router adds to some paths. Not drawn: cell pins and obstructions, and spacing, which is the sign-off DRC's. So a pass
+means no short among the drawn shapes only. A wire op other than a path, point, via, rectangle, rule or terminal fails.
 """
 import argparse
 import os
@@ -61,6 +61,13 @@ def shapes(net):
     wire = net.getWire()
     if wire is None:
         return out
+    # The decoder gives no patch rectangle's offsets here, so each is read from the wire's own data: the k-th
+    # rectangle decoded is the k-th rectangle op (code 14 in the op's low five bits), whose value and the three
+    # operands after it are the offsets from the path's last point.
+    rects = []
+    for index in range(wire.length()):
+        if wire.getOpcode(index) & 0x1F == 14:
+            rects.append([wire.getData(index + offset) for offset in range(4)])
     decoder = Decoder()
     decoder.begin(wire)
     layer = None
@@ -70,10 +77,15 @@ def shapes(net):
         op = decoder.next()
         if op == Decoder.END_DECODE:
             break
-        if op in (Decoder.PATH, Decoder.JUNCTION, Decoder.SHORT, Decoder.VWIRE):
+        if op in (Decoder.JUNCTION, Decoder.SHORT, Decoder.VWIRE):
+            # a path that starts at a junction has no point of its own here; the router writes none
+            fail(f"net {net.getName()}: a path from a junction, which this check does not draw")
+        if op == Decoder.PATH:
             layer = decoder.getLayer()
             width = layer.getWidth()
             last = None
+        elif op in (Decoder.ITERM, Decoder.BTERM):
+            pass
         elif op == Decoder.RULE:
             rule = decoder.getRule()
             if rule is not None and rule.getWidth():
@@ -95,6 +107,11 @@ def shapes(net):
                 else:
                     fail(f"net {net.getName()}: a segment that is neither horizontal nor vertical")
             last = point
+        elif op == Decoder.RECT:
+            if not rects or last is None:
+                fail(f"net {net.getName()}: a patch rectangle with no offsets or no point before it")
+            x0, y0, x1, y1 = rects.pop(0)
+            out.append((layer.getName(), last[0] + x0, last[1] + y0, last[0] + x1, last[1] + y1))
         elif op in (Decoder.VIA, Decoder.TECH_VIA):
             via = decoder.getVia() if op == Decoder.VIA else decoder.getTechVia()
             if last is None:
@@ -105,6 +122,8 @@ def shapes(net):
             bottom, top = via.getBottomLayer(), via.getTopLayer()
             layer = top if layer is not None and layer.getName() == bottom.getName() else bottom
             width = layer.getWidth()
+        else:
+            fail(f"net {net.getName()}: wire op {op} can't be drawn")
     return out
 
 
