@@ -134,3 +134,6 @@ Records
   spare flops' exemption from the own checks.
 - worst-paths.rst: the worst setup and hold endpoints of the finished block in both modes, with their units,
   written by ``make paths``, and their agreement with the sign-off reports.
+- spare-trial.rst: the trial reconnection of four spare gates on each base, which named the layers the change holds.
+- id-change.rst: the identification register's change on both bases, from the first routes that reworked untouched
+  nets to FIXED wiring, the short check and the avoided gates, and the change's sign-off.
