@@ -63,6 +63,14 @@ spare cells                 12     place      -198.6    -7.53     -4.1       -- 
 spare cells                 12     cts        -5.0      -0.02     14.2       --        --     12,704
 spare cells                 12     route      -26.5     -0.13     13.3       0         0      12,803
 spare cells                 12     eco        15.4      0.0       7.6        0         --     12,803
+1.2 candidate, base         6      cts        -4.2      -0.01     13.6       --        --     11,232
+1.2 candidate, base         6      route      -12.4     -0.08     13.8       0         0      11,318
+1.2 candidate, base         6      eco        14.2      0.0       9.5        0         --     11,318
+1.2 candidate, change       6      change     14.2      0.0       9.5        --        0      11,318
+1.2 candidate, base         12     cts        -5.0      -0.02     14.2       --        --     12,704
+1.2 candidate, base         12     route      -26.5     -0.13     13.3       0         0      12,803
+1.2 candidate, base         12     eco        15.4      0.0       7.6        0         --     12,803
+1.2 candidate, change       12     change     15.4      0.0       7.6        --        0      12,803
 ==========================  =====  =========  ========  ========  =========  ========  =====  ==========
 
 Rows from "gates split" on come from runs with the clock gates split beside their registers and, from "gates split,
@@ -78,7 +86,11 @@ from the tree stage on in the working build (closure-lanes12.rst); its placement
 give the flow's own extraction of the routed block, before and after the repair stage. "spare cells" are the bases
 of release 1.2, both configurations with the spare cells of commit c3e30f0, built from global placement on in the
 working build (spares.rst); the six-lane repair stage changed nothing (14.2 ps before and after). The route row of a run gives
-the figures after repair on global route.
+the figures after repair on global route. The "1.2 candidate" rows are ``make signoff`` and ``make signoff LANES=12``
+from fresh clones of commit 346a9a7 (signoff-runs.rst, section Release 1.2 runs): each base built again from its
+design description, and the change on it (id-change.rst, section Runs from fresh clones), whose row gives the
+change's own extraction after its route, with the router's markers at the end; its area is the base's, since no cell
+was added, moved or resized.
 
 Setup and hold on paths that start or end at an SRAM rest on the macro's one typical view (0.7 V, 25 C, read at every
 corner with twice the derate) and are estimates. The hold figure of the first finish row (scan enable buffered, -1.5
@@ -136,4 +148,4 @@ Records
   written by ``make paths``, and their agreement with the sign-off reports.
 - spare-trial.rst: the trial reconnection of four spare gates on each base, which named the layers the change holds.
 - id-change.rst: the identification register's change on both bases, from the first routes that reworked untouched
-  nets to FIXED wiring, the short check and the avoided gates, and the change's sign-off.
+  nets to FIXED wiring, the short check and the avoided gates, and the change's runs and sign-off from fresh clones.

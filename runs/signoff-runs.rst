@@ -256,3 +256,74 @@ with signoff/pending and tb/pending empty, gave in 16 minutes::
 Its notes are those of the whole run, among them the DRC deck's sample of 50 of the die's 247 windows and the
 SRAMs' assumed power under the power and drop figures. The two ``make signoff`` runs took 87 and 104 minutes side
 by side.
+
+Release 1.2 runs
+----------------
+
+The candidate for release 1.2 is commit 346a9a7. The machine that held the working build of the bases and the
+change had been replaced before these runs, so every figure here was made from fresh clones in one session: ``make
+signoff`` and ``make signoff LANES=12`` in two clones of 346a9a7, each with an empty build folder and an empty HOME
+(the environment held only PATH, the kit and flow variables, TMPDIR and HOME), side by side on the machine's 15
+cores at eight threads a run, with 16 GB of swap added as a guard for the two detailed routes (42 GB of the 47 GB
+in use at their peak; the swap was not touched). Each run built the base from its own design description and then
+made the change on it. The base stages took 2 h 50 min at six lanes and 3 h 18 min at twelve to the finished
+base, most of it in the two detailed routes side by side (about 2 h 30 min each, against about 80 min on the
+machine of the earlier runs); the change's mapping, route, extraction and checks took 55 and 61 min more, and
+``signoff`` with the own checks about 35 min.
+
+Release 1.0's configuration, ``make signoff``, gave::
+
+    SIGNOFF PASS resampler: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    own check scan: pass
+    own check xcheck: pass
+    own check floorplan: pass
+    own check clock: pass
+    own check vt: pass
+
+``lock`` was not applicable in that run only because the clone's folder had no locked limits beside it; with them
+linked beside the clone, ``signoff run signoff/resampler.toml --only lock`` in the same clone passed 2 of 2, and the
+``--release`` run below compared them too. The changed block held ``[frozen]`` against the base: 0 cells added,
+removed, resized or moved, 168 nets rerouted, and 0 changes to the base layers, the pins, the outline, M6, M7, V5 and
+V6 (7 of 7). Setup +14.24 ps and hold +6.86 ps (base +14.24 and +6.48 ps), equivalence with the new RTL's synthesis
+6 of 6 and with the RTL 7 of 7, gatesim 22 of 22 on both netlists, routing 5 of 5 (0 of 56,816 signal nets open, 0
+shorts), LVS 7 of 7, DRC 3 of 3 on 44 of 216 windows, electrical 13 of 13, and ``record`` 17 of 17 against the
+base's rows in runs/signoff.csv.
+
+The derivative's configuration, ``make signoff LANES=12``, gave::
+
+    SIGNOFF PASS resampler_lanes12: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    own check scan: pass
+    own check xcheck: pass
+    own check floorplan: pass
+    own check clock: pass
+    own check vt: pass
+
+with ``lock`` compared (2 of 2). ``[frozen]`` passed 7 of 7: 0 cells added, removed, resized or moved, 171 nets
+rerouted, and 0 changes to the base layers, the pins, the outline, M6, M7, V5 and V6. Setup +15.41 ps and hold
++7.62 ps, both the base's, equivalence 6 of 6, rtl 7 of 7, gatesim 22 of 22, routing 5 of 5 (0 of 67,646 signal
+nets open, 0 shorts), LVS 7 of 7, DRC 3 of 3 on 50 of 247 windows, electrical 13 of 13 (the slow corner's worst
+slew 0.292 ns of 0.32; the first twelve-lane sign-off of the change, runs/id-change.rst, had failed it at 0.37 ns), and ``record`` 17 of 17.
+
+``make views`` in the six-lane clone then wrote the changed block's views and scripts/check_views.py passed 105 of
+105 items. Its abstract (resampler.lef, sha256 f0b2cad1...3c77764) equals byte for byte the abstract that
+flow/views.tcl writes from the clone's finished base database; the netlists differ by the change's nets. Then
+``signoff run signoff/resampler.toml --release --out build/signoff/release`` on the same build, with signoff/pending
+empty and no tb/pending, gave in 26 minutes::
+
+    SIGNOFF PASS resampler: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``make views LANES=12`` and ``signoff run signoff/resampler_lanes12.toml --release`` in the twelve-lane clone had
+not ended when this section was written.
+
+``.ci/run`` in a third fresh clone of 346a9a7 with an empty HOME passed: ``make ci`` in 46 minutes, beside the
+views and sign-off runs above.
+
+Not done in these runs: the comparison of each rebuilt base's finished DEF with a run of the base commit 37c2840,
+whose own build was lost with its machine. Both bases of 37c2840 were built again from fresh clones up to the tree
+stage in this session: at both lane counts the synthesised netlist, the placed database and the tree database equal
+the candidate clones' byte for byte (sha256 ece71992... and c7a75c9f... for the netlists, ba8cf809... and
+8a111529... for the placed, 28707035... and 419c7aa9... for the tree databases), and the route stage's input stamp
+is the same file in both. The candidate's finished base DEFs have sha256
+e0afc224005ba4f6864261e03b436f87af0f59186765facdcaa67c642bebddcb (six lanes) and
+936228b3f7a08cdc5a6681fc088a02cb57f3c1328601426908b7bef91cef4c0f (twelve lanes).
+
