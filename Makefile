@@ -3,7 +3,7 @@ include flow/config.mk
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -ec
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn scan place cts route eco finish picture paths path-budget synth-paths eco-route-check place-paths place-congestion spare-checks spare-trial spare-trial-signoff ci ci-place signoff clean FORCE
+.PHONY: all synth floorplan pdn scan place cts route eco finish picture change-picture paths path-budget synth-paths eco-route-check place-paths place-congestion spare-checks spare-trial spare-trial-signoff ci ci-place signoff clean FORCE
 .PHONY: own-checks own-scan own-xcheck own-floorplan own-clock own-vt
 
 export TMPDIR = /tmp
@@ -231,6 +231,13 @@ runs/placement$(SUFFIX).png: $(BUILD)/place/$(DESIGN).odb flow/picture.py
 
 runs/routed$(SUFFIX).png: $(DONE)/$(DESIGN).odb flow/picture.py
 	$(OPENROAD_PYTHON) flow/picture.py $< $@ > $(DONE)/picture.log 2>&1
+
+# the window of the metal-only change, its used spares and its nets' wiring by layer
+change-picture: runs/change$(SUFFIX).png
+
+runs/change$(SUFFIX).png: $(BUILD)/change/$(DESIGN).odb $(BUILD)/change/connections.txt flow/change_picture.py flow/change_shorts.py
+	$(OPENROAD_PYTHON) flow/change_picture.py $< $(BUILD)/change/connections.txt $@ > $(BUILD)/change/picture.log 2>&1 || { cat $(BUILD)/change/picture.log; false; }
+	grep change_picture: $(BUILD)/change/picture.log
 
 # setup by unit at global placement, to judge a placement before the tree is built
 PLACE_PATHS_DB ?= $(BUILD)/place/global.odb

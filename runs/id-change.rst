@@ -170,6 +170,23 @@ unchanged):
      - 99.2 ps, 5.2 ps (base 93.6, 5.0)
      - 103.3 ps, 6.2 ps (base 98.2, 6.1)
 
+.. image:: change.png
+   :width: 700
+
+.. image:: change_lanes12.png
+   :width: 700
+
+The pictures are the window of each changed block that the changed nets span (six lanes above: (8.0, 0.0) to
+(91.5, 30.1) um; twelve lanes below: (8.0, 0.0) to (104.6, 25.1) um), written by ``make change-picture`` and
+``make change-picture LANES=12`` (flow/change_picture.py) from the clones' changed databases: cells grey, spare
+cells light magenta and the spares the change used magenta, and the changed nets' wiring by layer (M1 black, M2
+blue, M3 green, M4 orange, M5 red). The wiring fans out from the used field clusters to the slave's registers and
+down to the south edge. Its length by layer, drawn as flow/change_shorts.py reads it (a scratch run over the same
+databases, not committed; the longer side of each rectangle, via enclosures included): M1 14, M2 526, M3 915, M4
+1,671 and M5 41 um at six lanes (3,167 um), and M1 15, M2 708, M3 1,045, M4 1,689 and M5 72 um at twelve (3,529
+um). scripts/wire_compare.py, which counts each net's segments by layer, finds no M1 segment that differs from the
+base; the M1 figures were not split into V1 enclosures and segments.
+
 The cone of the trial synthesis was 75 gates (doc/plan.rst); the mappings use 78 and 77 because each of the three
 inverted copies of ``identify`` gets an inverter back to ``identify`` near its group, so that the decoding gate
 drives four inputs. ``hclk`` insertion rose by about 6 ps at both lane counts, within its 350 ps limit and with its skew near

@@ -142,8 +142,8 @@ What changed against releases 1.0 and 1.1:
   0.85% of the cells, LVT, inputs tied, outputs open, flops on no chain (runs/spares.rst).
 - `ID`: 78 spare gates in 21 clusters at six lanes and 77 in 24 at twelve, all in the field over the AHB slave;
   168 and 171 nets rerouted, no cell added, removed, moved or resized.
-- Layers changed by the change: M2 to M5 and V1 to V4; M1 carries no changed wire (the spare pins are reached
-  from M2). Held: M6, M7, V5, V6, every base layer, the pins and the outline.
+- Layers changed by the change: M2 to M5 and V1 to V4; scripts/wire_compare.py finds no M1 segment that differs from
+  the base. Held: M6, M7, V5, V6, every base layer, the pins and the outline.
 
 Figures of the changed blocks, from the candidate's `make signoff` runs (`signoff` and the own checks); power and
 drop are *estimates*, as in releases 1.0 and 1.1:
@@ -307,7 +307,8 @@ The stages run one by one with `make synth`, `make floorplan`, `make pdn`, `make
 repair stage on the routed block swaps cells to SLVT and leaves placement and wiring as they are. `make views` writes the hand-off
 views (abstract, timing models, netlists, SPEF, GDS, SDC, hand-off SDC, chain report) under build/flow/views/ and checks them against each other, against the database, and in OpenSTA against
 the netlist and SPEF. `make paths` writes the worst setup and hold endpoints of the finished block by mode and
-unit, and `make picture` the placement and routed pictures under runs/. `make place-paths` and
+unit, and `make picture` the placement and routed pictures under runs/, and `make change-picture` the window of the
+metal-only change with its used spares and its nets' wiring by layer. `make place-paths` and
 `make place-congestion` read a placed database before the tree is built, the setup by unit and the register
 file's read paths, and the routing demand by tile after a global route (runs/congestion*.png).
 `make path-budget` splits one setup path of a stage's database into its clocks, cell delay, wire delay and placed
