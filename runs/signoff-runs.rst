@@ -264,8 +264,8 @@ The candidate for release 1.2 is commit 346a9a7. The machine that held the worki
 change had been replaced before these runs, so every figure here was made from fresh clones in one session: ``make
 signoff`` and ``make signoff LANES=12`` in two clones of 346a9a7, each with an empty build folder and an empty HOME
 (the environment held only PATH, the kit and flow variables, TMPDIR and HOME), side by side on the machine's 15
-cores at eight threads a run, with 16 GB of swap added as a guard for the two detailed routes (42 GB of the 47 GB
-in use at their peak; the swap was not touched). Each run built the base from its own design description and then
+cores at eight threads a run, with 16 GB of swap added as a guard for the two detailed routes (about 44 GB of the 47 GB
+in use at the highest reading taken; the swap was not touched). Each run built the base from its own design description and then
 made the change on it. The base stages took 2 h 50 min at six lanes and 3 h 18 min at twelve to the finished
 base, most of it in the two detailed routes side by side (about 2 h 30 min each, against about 80 min on the
 machine of the earlier runs); the change's mapping, route, extraction and checks took 55 and 61 min more, and
@@ -312,8 +312,12 @@ empty and no tb/pending, gave in 26 minutes::
 
     SIGNOFF PASS resampler: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-``make views LANES=12`` and ``signoff run signoff/resampler_lanes12.toml --release`` in the twelve-lane clone had
-not ended when this section was written.
+``make views LANES=12`` in the twelve-lane clone passed 105 of 105 items, and its abstract (sha256
+cebb1dae...4ea95f2) equals byte for byte the one flow/views.tcl writes from that clone's finished base database.
+Then ``signoff run signoff/resampler_lanes12.toml --release --out build/signoff/release_lanes12`` on the same
+build, started while the views were being written (it reads none of them), gave in 22 minutes::
+
+    SIGNOFF PASS resampler_lanes12: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 ``.ci/run`` in a third fresh clone of 346a9a7 with an empty HOME passed: ``make ci`` in 46 minutes, beside the
 views and sign-off runs above.

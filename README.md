@@ -121,8 +121,9 @@ in rtl/base) and then made the change on the finished base (flow/change.mk), and
   locked limits beside it) and every own check passed; `make views` in the same clone passed 105 of 105 view
   checks, with the abstract equal byte for byte to the base's; and `signoff run signoff/resampler.toml --release`
   on that build gave SIGNOFF PASS with 30 checks, `lock` among them.
-- `make signoff LANES=12` gave SIGNOFF PASS (30 checks) and every own check passed; `make views LANES=12` and `signoff run
-  signoff/resampler_lanes12.toml --release` on that build had not ended when this section was written.
+- `make signoff LANES=12` gave SIGNOFF PASS (30 checks) and every own check passed; `make views LANES=12` in the same clone
+  passed 105 of 105 view checks, with the abstract equal byte for byte to the base's; and `signoff run
+  signoff/resampler_lanes12.toml --release` on that build gave SIGNOFF PASS with 30 checks.
 - `.ci/run` in a third clone with an empty HOME passed (`make ci` in 46 minutes, beside the other runs).
 
 signoff/pending is empty and tb/pending does not exist.
@@ -196,7 +197,7 @@ drop are *estimates*, as in releases 1.0 and 1.1:
 | Static IR drop | at most 3% per rail | VDD 5.32 mV (0.76%), VSS 5.51 mV (0.79%) (*estimate*) | met | `signoff` ir |
 | Testbench, coverage, mutants | as the release | 11 runs pass; 100% of 645 lines and 283 branches; 29 of 30 and 20 of 20 (28 of 30 by the design's own bench alone) | met | `signoff` bench, coverage, mutants |
 | Sign-off record | within 2% of runs/signoff.csv | 17 of 17 | met | `signoff` record |
-| Hand-off views | as the release | not ended when this section was written | open | `make views LANES=12` |
+| Hand-off views | as the release | 105 of 105 view checks; the abstract equals the base's byte for byte | met | `make views LANES=12` |
 
 Open or not checked, with the reason:
 
