@@ -11,11 +11,12 @@ flow/change_shorts.py's prefix, whose fail() it uses).
 """
 import ast
 import os
-import struct
 import sys
-import zlib
 
 import odb
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from png import frame_and_write  # noqa: E402
 
 # The wiring is drawn as flow/change_shorts.py reads it: its fail() and shapes() are taken from its source, so that
 # both read the same rectangles, without running its check.
@@ -111,22 +112,6 @@ for layer, x0, y0, x1, y1 in wiring:
         continue
     paint(x0, y0, x1, y1, layers.get(layer, (120, 0, 200)))
 
-for row in (pixels[0], pixels[-1]):
-    row[:] = b"\x00" * (3 * width)
-for row in pixels:
-    row[0:3] = row[-3:] = b"\x00\x00\x00"
-
 print(f"change_picture: {len(changed)} nets, {len(wiring)} shapes, window "
       f"({x_min / um:.2f}, {y_min / um:.2f}) to ({x_max / um:.2f}, {y_max / um:.2f}) um, {width} x {height} px")
-
-
-def chunk(kind, data):
-    return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xffffffff)
-
-
-raw = b"".join(b"\x00" + bytes(row) for row in pixels)
-with open(output, "wb") as file:
-    file.write(b"\x89PNG\r\n\x1a\n")
-    file.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
-    file.write(chunk(b"IDAT", zlib.compress(raw, 9)))
-    file.write(chunk(b"IEND", b""))
+frame_and_write(pixels, width, output)

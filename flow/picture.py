@@ -1,9 +1,10 @@
 import os
-import struct
 import sys
-import zlib
 
 import odb
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from png import frame_and_write  # noqa: E402
 
 database, output = sys.argv[1:3]
 db = odb.dbDatabase.create()
@@ -63,20 +64,4 @@ for x0, y0, x1, y1 in clusters.values():
     for edge in ((x0, y0, x1, y0 + line), (x0, y1 - line, x1, y1), (x0, y0, x0 + line, y1), (x1 - line, y0, x1, y1)):
         paint(odb.Rect(*edge), spare_colour)
 
-for row in (pixels[0], pixels[-1]):
-    row[:] = b"\x00" * (3 * width)
-for row in pixels:
-    row[0:3] = row[-3:] = b"\x00\x00\x00"
-
-
-# png, eight-bit rgb without filtering
-def chunk(kind, data):
-    return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xffffffff)
-
-
-raw = b"".join(b"\x00" + bytes(row) for row in pixels)
-with open(output, "wb") as file:
-    file.write(b"\x89PNG\r\n\x1a\n")
-    file.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
-    file.write(chunk(b"IDAT", zlib.compress(raw, 9)))
-    file.write(chunk(b"IEND", b""))
+frame_and_write(pixels, width, output)
