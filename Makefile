@@ -3,7 +3,7 @@ include flow/config.mk
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -ec
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn scan place cts route eco finish picture change-picture paths path-budget synth-paths eco-route-check place-paths place-congestion spare-checks spare-trial spare-trial-signoff ci ci-place signoff clean FORCE
+.PHONY: all synth floorplan pdn scan place cts route eco finish picture paths path-budget synth-paths eco-route-check place-paths place-congestion spare-checks spare-trial spare-trial-signoff ci ci-place signoff clean FORCE
 .PHONY: own-checks own-scan own-xcheck own-floorplan own-clock own-vt
 
 export TMPDIR = /tmp
@@ -24,13 +24,11 @@ include flow/config_lanes$(LANES).mk
 endif
 BUILD = build/flow$(if $(LANES),/lanes$(LANES))
 LIBS = build/flow/lib
-# With CHANGE set, the stages up to finish build the base from its own design description, and the change's stages
-# (flow/change.mk) make the finished block from it; sign-off, the own checks and the views read that block.
-LAYOUT_JSON = $(if $(CHANGE),design$(SUFFIX)_base.json,$(DESIGN_JSON))
+LAYOUT_JSON = $(DESIGN_JSON)
 RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(LAYOUT_JSON)"))["files"]))')
 RTL_DEFINES = $(shell python3 -c 'import json; print(" ".join(f"{k}={v}" for k, v in (json.load(open("$(LAYOUT_JSON)")).get("defines") or {}).items()))')
-DONE = $(if $(CHANGE),$(BUILD)/change,$(BUILD)/final)
-DONE_SYNTH = $(if $(CHANGE),$(BUILD)/change/synth,$(BUILD)/synth)/$(DESIGN).v
+DONE = $(BUILD)/final
+DONE_SYNTH = $(BUILD)/synth/$(DESIGN).v
 
 SDC = constraints/func.sdc
 SHIFT_SDC = constraints/shift.sdc
@@ -217,9 +215,6 @@ $(BUILD)/final/gds.sha256: $(BUILD)/final/$(DESIGN).odb flow/gds.py FORCE
 $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/gds.sha256
 	$(call run_logged,IN_DEF=$(@D)/$(DESIGN).def OUT_GDS=$@ klayout -zz -r flow/gds.py,$(@D)/gds.log)
 
-# the change on the finished base
-include flow/change.mk
-
 # hand-off views
 include flow/views.mk
 
@@ -231,13 +226,6 @@ runs/placement$(SUFFIX).png: $(BUILD)/place/$(DESIGN).odb flow/picture.py
 
 runs/routed$(SUFFIX).png: $(DONE)/$(DESIGN).odb flow/picture.py
 	$(OPENROAD_PYTHON) flow/picture.py $< $@ > $(DONE)/picture.log 2>&1
-
-# the window of the metal-only change, its used spares and its nets' wiring by layer
-change-picture: runs/change$(SUFFIX).png
-
-runs/change$(SUFFIX).png: $(BUILD)/change/$(DESIGN).odb $(BUILD)/change/connections.txt flow/change_picture.py flow/change_shorts.py
-	$(OPENROAD_PYTHON) flow/change_picture.py $< $(BUILD)/change/connections.txt $@ > $(BUILD)/change/picture.log 2>&1 || { cat $(BUILD)/change/picture.log; false; }
-	grep change_picture: $(BUILD)/change/picture.log
 
 # setup by unit at global placement, to judge a placement before the tree is built
 PLACE_PATHS_DB ?= $(BUILD)/place/global.odb
@@ -388,7 +376,7 @@ FINAL_DB = $(CURDIR)/$(DONE)/$(DESIGN).odb
 FLOORPLAN_CONFIG = --config flow/config.mk $(if $(LANES),--config flow/config_lanes$(LANES).mk)
 own_check = mkdir -p $(OWN) && { $(1) > $(OWN)/$(2).log 2>&1 && echo "own check $(2): pass"; } || { tail -n 20 $(OWN)/$(2).log; echo "own check $(2): FAIL"; false; }
 
-signoff: $(if $(CHANGE),change,finish)
+signoff: finish
 	@mkdir -p $(OWN)
 	status=0; \
 	signoff run signoff/$(CONFIG).toml --out build/signoff/$(CONFIG) || status=1; \

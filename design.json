@@ -46,7 +46,8 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=backpressure", "+test=edges", "+test=phases", "+test=rounding", "+test=fills",
-                 "+test=enable", "+test=registers", "+test=main_reset", "+test=fabric_reset", "+test=clamp_bottom"]
+                 "+test=enable", "+test=registers", "+test=main_reset", "+test=fabric_reset", "+test=clamp_bottom",
+                 "+test=snapshots"]
   },
   "spec": "doc/plan.rst",
   "model": "model/resampler_model.py",

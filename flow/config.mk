@@ -105,13 +105,5 @@ ROUTE_SLEW_MARGIN_PCT = 15
 # repair on extracted parasitics
 ECO_SETUP_MARGIN_PS = 5
 
-# change
-# The identification register (release 1.2) as a metal-only change on the finished base (flow/change.mk). The
-# stages up to finish build the base from design_base.json, and the change must leave M6, M7, V5 and V6 as the base
-# has them (signoff's [frozen]), so its nets are routed up to M5, the layers above blocked for the detailed route.
-CHANGE = id
-METAL_REVISION = 1
-CHANGE_TOP_LAYER = M5
-
 # finish
 FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL

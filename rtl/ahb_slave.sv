@@ -55,6 +55,8 @@ module ahb_slave
   logic        write_ctrl;
   logic        read_ctrl;
   logic        waiting;
+  logic        own_request;
+  logic        raise_request;
   logic [1:0]  read_select;
   logic [31:0] read_data;
   logic [31:0] snapshot_word;
@@ -86,7 +88,7 @@ module ahb_slave
   assign start_read = transfer && legal && counter_read && !main_in_reset;
   assign instant_read = transfer && legal && counter_read && main_in_reset;
   assign identify = transfer && legal && id_read;
-  assign complete = waiting && (main_in_reset || (snapshot_request && ack_seen));
+  assign complete = waiting && (own_request ? ack_seen : main_in_reset);
   assign error_first = hresp && !hreadyout;
 
   // data phase
@@ -133,11 +135,18 @@ module ahb_slave
   end
 
   // four-phase snapshot handshake
-  // a new request is raised only once the previous acknowledge has fallen, which also covers a fabric reset mid-handshake
+  // A request stays high until its own acknowledge arrives, and the main domain answers every request, in reset too.
+  // A read that has raised a request (own_request) completes on its acknowledge alone, and one that is still waiting
+  // for the previous handshake to end completes at once when the main domain is seen in reset. A fabric reset abandons
+  // the read but leaves its handshake to end. A read raises a request of its own only once the previous request and
+  // its acknowledge have both fallen, so it takes data only from a copy made for it. The request has no reset: from
+  // any start the handshake ends by itself within one round trip.
+  assign raise_request = hresetn && (start_read || (waiting && !main_in_reset)) && !own_request && !snapshot_request && !ack_seen;
+
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       waiting <= 1'b0;
-      snapshot_request <= 1'b0;
+      own_request <= 1'b0;
     end else begin
       if (start_read) begin
         waiting <= 1'b1;
@@ -145,11 +154,15 @@ module ahb_slave
         waiting <= 1'b0;
       end
       if (complete) begin
-        snapshot_request <= 1'b0;
-      end else if ((start_read || waiting) && !ack_seen) begin
-        snapshot_request <= 1'b1;
+        own_request <= 1'b0;
+      end else if (raise_request) begin
+        own_request <= 1'b1;
       end
     end
+  end
+
+  always_ff @(posedge hclk) begin
+    snapshot_request <= raise_request || (snapshot_request && !ack_seen);
   end
 
   // read data
@@ -168,7 +181,7 @@ module ahb_slave
       read_data <= ID_WORD;
     end else if (instant_read) begin
       read_data <= {27'd0, haddr[3:2] == STATUS_SELECT, 4'd0};
-    end else if (complete && main_in_reset) begin
+    end else if (complete && !own_request) begin
       read_data <= {27'd0, read_select == STATUS_SELECT, 4'd0};
     end else if (complete) begin
       read_data <= snapshot_word;
@@ -177,7 +190,9 @@ module ahb_slave
 
   assign hrdata = read_ctrl ? {31'd0, ctrl_enable} : read_data;
 
-  no_early_request: assert property (@(posedge hclk) disable iff (!hresetn) !(snapshot_request && !$past(snapshot_request) && $past(ack_seen)));
+  no_early_request: assert property (@(posedge hclk) !(snapshot_request && !$past(snapshot_request) && $past(ack_seen)));
+  request_held_until_ack: assert property (@(posedge hclk) !(!snapshot_request && $past(snapshot_request) && !$past(ack_seen)));
+  data_on_own_ack: assert property (@(posedge hclk) disable iff (!hresetn) !(complete && own_request && !snapshot_request));
   stretch_while_waiting: assert property (@(posedge hclk) disable iff (!hresetn) !(waiting && (hreadyout || hresp)));
 
 endmodule

@@ -79,7 +79,8 @@ module port_arbiter
   end
 
   // port readies
-  assign request_open = enable && tile_valid && !fill_mode_next && since_next >= INTERVAL && claimed_next < CREDITS;
+  // the tile counts as valid from the edge that takes its beat 511, so a waiting request can be taken in the next cycle
+  assign request_open = enable && (tile_valid || tile_done) && !fill_mode_next && since_next >= INTERVAL && claimed_next < CREDITS;
   assign fill_open = enable && fill_mode_next && since_next == FILL_WAIT;
 
   always_ff @(posedge clk) begin

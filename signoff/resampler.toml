@@ -2,16 +2,9 @@ include = "signoff/resampler.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/change/synth/resampler.v"
-odb = "build/flow/change/resampler.odb"
-gds = "build/flow/change/resampler.gds"
-
-# the identification register, a metal-only change on the finished base
-[frozen]
-start = "build/flow/final/resampler.odb"
-keep = ["base_layers", "pins", "outline"]
-layers = ["M6", "M7", "V5", "V6"]
-reason = "the identification register is mapped onto spare cells of the base and routed on M1 to M5, the layers that the trial reconnections changed"
+synth = "build/flow/synth/resampler.v"
+odb = "build/flow/final/resampler.odb"
+gds = "build/flow/final/resampler.gds"
 
 [[mode]]
 name = "func"
@@ -50,7 +43,7 @@ reason = "the main domain's reset state, a level, crosses to hclk through a two-
 [[crossing]]
 scheme = "qualified"
 from = ["*snapshot_flags*", "*snapshot_beat*", "*snapshot_samples*", "*snapshot_stalls*"]
-reason = "the snapshot is held from its capture until the request falls, and the fabric side loads it only after the synchronised acknowledge"
+reason = "the main side copies the snapshot only at the clk edge where its acknowledge rises and holds it until it has seen the request fall; the fabric side loads it only on the synchronised acknowledge of a request the read raised itself, which no reset lowers before that acknowledge"
 
 # unused and constant ports
 [[allow]]
