@@ -515,11 +515,13 @@ while its reset is low, because every register resets synchronously.
      - samples in flight, the result FIFO, the fill beat counter, tile
        valid, the fill grant, the request slot and credits, SAMPLES and
        STALLS
-     - drop the outstanding tags in the address unit, and restart the L1's
-       tile at beat 0
+     - drop the outstanding tags in the address unit, restart the L1's
+       tile at beat 0, and keep ``clk`` running while software can read
+       STATUS, SAMPLES or STALLS
    * - ``hresetn``
      - synchronous to ``hclk``, timed as an AHB input
-     - CTRL.enable, the snapshot request and the other AHB registers
+     - CTRL.enable and the other AHB registers; a waiting read is abandoned,
+       and its snapshot request stays until its acknowledge
      - set CTRL.enable again by software, and let the L1 continue a paused
        tile
 

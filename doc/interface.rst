@@ -289,7 +289,7 @@ Requests
 
 The pipeline behind the request port has a fixed latency and never stalls,
 so all flow control is done when a request is accepted. ``req_ready`` is high
-only when every one of the following holds:
+in a cycle exactly when every one of the following holds:
 
 - a gather slot is due, which is P cycles after the previous request
   transfer, or at any time when no request has been taken since the main
@@ -301,9 +301,9 @@ only when every one of the following holds:
 - the main domain is not in reset.
 
 With ``req_valid`` held high and nothing else in the way, one request is
-taken every P cycles. The fixed latency from a request transfer to
-``res_valid`` of its result is 31 cycles at ``LANES`` = 6 and 28 cycles at
-``LANES`` = 12, when the result FIFO is empty and no fill intervenes. The
+taken every P cycles. For a request transfer in cycle k, ``res_valid`` of its
+result is high from cycle k + 31 at ``LANES`` = 6 and k + 28 at ``LANES`` =
+12, when the result FIFO is empty and no fill intervenes. The
 specification's bound is 32 cycles. *Resampler specification*, section
 Pipeline and latency, derives these figures.
 
@@ -312,7 +312,8 @@ Fills
 
 Fills have priority over requests for the tile buffer. Once ``fill_valid``
 has been high in cycle n, ``req_ready`` is low from cycle n + 1 (a request
-can still be taken in cycle n itself). The block then waits until every
+can still be taken in cycle n itself), and the fill stays pending even if
+``fill_valid`` falls before the grant. The block then waits until every
 gather already issued has read its banks. While the block is enabled,
 ``fill_ready`` rises in cycle n + 1 or 14 cycles after the last request
 transfer, whichever is later. It stays high, also in cycles in which
@@ -337,7 +338,8 @@ fewer than 16 requests are accepted and not yet delivered, counting both the
 samples in flight and those waiting in the FIFO, so the FIFO never
 overflows. ``res_ready`` may be held low for any time. With ``res_ready``
 held low, 16 requests are taken and ``req_ready`` then stays low until a
-result is taken.
+result is taken. A result that waits in the FIFO is offered in the cycle
+after the result before it is taken.
 
 Registers
 ---------
@@ -464,7 +466,8 @@ Access rules
 A transfer is taken in an address phase with ``hsel``, ``hready`` and
 ``htrans[1]`` high (NONSEQ or SEQ). IDLE and BUSY transfers get an OKAY
 response with no wait state. The slave has no burst inputs, and each beat of
-a burst is taken as a single transfer.
+a burst is taken as a single transfer. Outside its own data phases the slave holds
+``hreadyout`` high and ``hresp`` low.
 
 .. list-table::
    :header-rows: 1
@@ -503,27 +506,35 @@ them holds ``hreadyout`` low while a request crosses to ``clk`` through a
 two-flop synchroniser, the main domain copies STATUS (without bit 4), SAMPLES
 and STALLS at one ``clk`` edge into a snapshot register, and an acknowledge
 returns through a two-flop synchroniser. The read then returns the copied
-value. The request rises at the end of the read's address phase. The
-request and acknowledge return to low before the next snapshot is taken, and
-a read that arrives earlier raises its request only once the previous
-acknowledge has fallen. The copy is taken at the third ``clk`` edge after
-the ``hclk`` edge that raises the request (the fourth if the first of these
-edges comes too soon after it) and holds the values as they stand before
-that edge, so a counter copy includes the cycles that end at least two
-edges before the copy edge. The number of wait
-states depends on the phase of the two clocks. At the specified periods
-(943 ps and 2.5 ns) a read has three or four wait states, and up to seven
-when it directly follows another snapshot read. Bit 4 of STATUS comes to
-``hclk`` through its own two-flop synchroniser and is not part of the
-snapshot, so it rises and falls two or three ``hclk`` cycles after the main
-logic enters and leaves reset.
+value. The request rises at the end of the read's address phase and stays
+high until its acknowledge has returned, whatever happens to the read in the
+meantime. The request and acknowledge return to low before the next
+snapshot is taken, a read that arrives earlier raises its request only once
+the previous request and acknowledge have both fallen, and a read returns
+only the copy made for its own request. The copy is taken at the third
+``clk`` edge after the ``hclk`` edge that raises the request (the fourth if
+the first of these edges comes too soon after it) and holds the values as
+they stand before that edge, so a counter copy includes the cycles that end
+at least two edges before the copy edge. The number of wait states depends
+on the phase and the ratio of the two clocks. The crossings work at any
+ratio, and the counts below are for the specified periods. At the specified
+periods (943 ps and 2.5 ns) a read has three or four wait states when no
+other snapshot read has ended in the six ``hclk`` cycles before its address
+phase, and at most seven otherwise, except that a read in the first cycle
+after a fabric reset that abandoned a read at the first edge of its data
+phase can have eight. Bit 4 of STATUS comes to ``hclk`` through its own
+two-flop synchroniser and is not part of the snapshot: it follows the third
+stage of the reset synchroniser, so it rises and falls at the second or
+third ``hclk`` edge after edge 3 of the assertion and of the release.
 
 Resets
 ------
 
 The two resets are independent. Each can be asserted alone, in any state of
 the other domain and in mid-traffic. The clock of a domain must run while its
-reset is low, because every register resets synchronously.
+reset is low, because every register resets synchronously. Outside reset
+either clock may stop between transfers. A read of STATUS, SAMPLES or STALLS
+waits for ``clk``, so it does not complete while ``clk`` is stopped.
 
 Main reset
 ~~~~~~~~~~
@@ -570,10 +581,12 @@ low, ``hreadyout`` is high, ``hresp`` is OKAY and no transfer is taken. An
 address phase at the first edge that samples ``hresetn`` high is taken
 normally.
 
-The fabric reset clears CTRL.enable and any snapshot request. The main
-domain sees the enable fall through its synchroniser and stops as described
-under Enable. Samples in flight complete and are delivered, and SAMPLES and
-STALLS keep counting. A read that was waiting for a snapshot is abandoned.
+The fabric reset clears CTRL.enable. The main domain sees the enable fall
+through its synchroniser and stops as described under Enable. Samples in
+flight complete and are delivered, and SAMPLES and STALLS keep counting. A
+read that was waiting for a snapshot is abandoned, and its request stays
+high until its acknowledge has returned, so a read after the reset waits for
+that handshake to end and then takes a copy of its own.
 
 Enable
 ------
@@ -610,7 +623,8 @@ Tile validity
 
 Result credits
   The 16 credits cover requests in flight and results in the FIFO. A credit
-  returns when a result is taken on the result port.
+  returns at the edge that takes its result, so ``req_ready`` can be high in
+  the next cycle.
 
 Window slots
   Requests alternate between two register file slots. *Resampler
@@ -620,12 +634,15 @@ Window slots
 
 Counter reads across a main reset
   While STATUS[4] is set, reads of STATUS, SAMPLES and STALLS complete at
-  once with the values given under Access rules. A read that is waiting for
-  its snapshot when the main reset arrives always completes, because neither
-  the snapshot register nor the acknowledge has a reset. SAMPLES and STALLS
-  then return the value copied before the reset or zero. STATUS returns the
-  value copied before the reset, 0x0000_0010, or a value copied during the
-  reset, in which every field but [0] is zero.
+  once with the values given under Access rules. A read that has raised its
+  request when the main reset arrives always completes on its own
+  acknowledge, because the main domain answers every request in reset too,
+  and neither the snapshot register nor the acknowledge has a reset. SAMPLES
+  and STALLS then return the value copied before the reset or zero, and
+  STATUS the value copied before the reset or a value copied during the
+  reset, in which every field but [0] is zero. A read still waiting for an
+  earlier handshake to end completes when STATUS[4] rises, with the values
+  given under Access rules.
 
 Fill beat counter during a fill
   The nine-bit counter in STATUS crosses in the snapshot, never bit by bit.

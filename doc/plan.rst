@@ -258,10 +258,10 @@ register file read on.
      - rounding and clamping
    * - 27
      - 30
-     - result FIFO write
+     - result FIFO write, and ``res_valid`` registered with it
    * - 28
      - 31
-     - ``res_valid``
+     - ``res_valid`` high
 
 The schedule is set by the weight generator. Its multiplies are split into
 carry-save and addition stages where one stage would not fit the period,
@@ -276,9 +276,10 @@ sums are ready, in cycle 20.
 
 The reads take cycles 17 to 19. The last row pair then passes six stages
 (multiply, product, row sum, two vertical stages and accumulation) to
-cycle 25, and rounding, the FIFO write and the output register take cycles
-26 to 28. The latency from the handshake to ``res_valid`` is therefore
-16 + 3 + 6 + 3 = 28 cycles at ``LANES`` = 12. At ``LANES`` = 6 the six rows
+cycle 25, rounding takes cycle 26, and the FIFO write, which registers
+``res_valid`` with it, takes cycle 27, so ``res_valid`` is high from cycle
+28. For a request transfer in cycle k, ``res_valid`` of its result is
+therefore high from cycle k + 16 + 3 + 6 + 3 = k + 28 at ``LANES`` = 12. At ``LANES`` = 6 the six rows
 are read one a cycle in cycles 17 to 22, and the latency is
 16 + 6 + 6 + 3 = 31 cycles. The specification's bound of 32 cycles leaves 4
 cycles at ``LANES`` = 12 and 1 at ``LANES`` = 6, so the weight generator
@@ -393,7 +394,9 @@ The snapshot register carries STATUS[3:0], the nine-bit fill beat counter,
 SAMPLES and STALLS. It is loaded at one ``clk`` edge and held while the
 acknowledge crosses, so a multi-bit value does not cross bit by bit. Neither
 the snapshot register nor the acknowledge has a reset, so a main reset cannot
-change a value on its way to the AHB side.
+change a value on its way to the AHB side. The request has no reset either:
+it stays high until its acknowledge has returned, whatever ends the read that
+raised it, and a read takes only the copy made for its own request.
 
 Timing targets and margins
 --------------------------
