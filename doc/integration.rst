@@ -1383,12 +1383,13 @@ the 6 ps that flat timing may take, less than the release's 3.6 ps, so hold
 inside the block should be timed flat at the texture unit before the block is
 taken as closed there.
 
-Identification register and spare cells (release 1.2)
------------------------------------------------------
+Identification register and spare cells
+---------------------------------------
 
-Release 1.2 adds the read-only register ``ID`` at 0x10 (doc/interface.rst,
-section Registers). Software reads it to learn the configuration of each
-resampler before it schedules requests.
+Both layouts carry the read-only register ``ID`` at 0x10 (doc/interface.rst,
+section Registers), built from the RTL with the rest of the block, and a
+population of spare cells for later metal-only changes. Software reads ``ID``
+to learn the configuration of each resampler before it schedules requests.
 
 .. list-table::
    :header-rows: 1
@@ -1426,14 +1427,12 @@ Metal revision
 ~~~~~~~~~~~~~~
 
 The metal revision counts the metal-only changes of a configuration's layout,
-and is 1 for the layout that first carries ``ID``. In the layout each of its
-eight bits is driven by a spare cell whose constant input is a tie cell's net
-(``spare_*_lo`` or ``spare_*_hi``), and the RTL holds the same value as
-``METAL_REVISION`` in rtl/resampler_pkg.sv. The next metal-only change must
-raise both together: it sets ``METAL_REVISION``, and its mapping moves the
-constant input of each revision bit whose value changes from the cluster's
-TIELO net to its TIEHI net or back. ``flow/spare_map.py id --revision R``
-writes those moves.
+and is 1 for the layout that first carries ``ID``: these layouts, built from
+the RTL at every layer. The RTL holds the value as ``METAL_REVISION`` in
+rtl/resampler_pkg.sv, and synthesis folds ``ID`` into the read multiplexer,
+so no cell holds a revision bit alone. The next metal-only change must raise
+both together: it sets ``METAL_REVISION``, and its mapping onto spare cells
+includes the read multiplexer's bits that the new revision changes.
 
 Spare cells
 ~~~~~~~~~~~
@@ -1446,8 +1445,7 @@ all LVT, with every input on the cluster's TIELO net and every output open.
 The spare flops have their clock tied and are on no scan chain, so the scan
 chains are those of section Scan and test mode. build/flow/place/spares.rpt
 (and its twin under build/flow/lanes12) lists each cluster with its position
-and its distance from the AHB slave, and the change's connection list
-(build/flow/change/connections.txt) names every spare that the change used.
+and its distance from the AHB slave. No spare cell is in use.
 
 .. list-table::
    :header-rows: 1
@@ -1457,24 +1455,23 @@ and its distance from the AHB slave, and the change's connection list
      - ``resampler``
      - ``resampler_lanes12``
    * - clusters (field, grid)
-     - 41 (28, 13)
-     - 49 (36, 13)
+     - 46 (33, 13)
+     - 48 (35, 13)
    * - spare cells
-     - 451
-     - 539
+     - 506
+     - 528
    * - logic gates within 20 um of the AHB slave
-     - 175
-     - 231
+     - 224
+     - 224
 
 Spare-cell map
 ~~~~~~~~~~~~~~
 
-Each cluster of each configuration, with the logic gates that the ``ID``
-change used in it and what remains free. The tables were written by
-scripts/spare_map_table.py from each configuration's spare report
-(build/flow/place/spares.rpt and its twin under build/flow/lanes12) and the
-change's connection list (build/flow/change/connections.txt and its twin) of
-the change runs in runs/id-change.rst; field clusters (``near``) stand on an
+Each cluster of each configuration, with its free logic gates. The tables
+were written by scripts/spare_map_table.py from each configuration's spare
+report (build/flow/place/spares.rpt and its twin under build/flow/lanes12) of
+the runs in runs/handshake-mend.rst, with an empty connection list, since no
+change uses a spare; field clusters (``near``) stand on an
 8 um pitch over the AHB slave by the south edge, grid clusters on a 30 um
 pitch over the rest of the core. Positions are the report's: the spot the
 spare stage chose for each cluster.
@@ -1490,211 +1487,236 @@ spare stage chose for each cluster.
      - gates free
    * - spare_n00
      - near
-     - 13.76, 4.99
+     - 7.01, 7.33
      - --
      - 7 of 7
    * - spare_n01
      - near
-     - 11.06, 10.56
+     - 7.01, 12.16
      - --
      - 7 of 7
    * - spare_n02
      - near
-     - 11.06, 24.23
+     - 7.01, 16.99
      - --
      - 7 of 7
    * - spare_n03
      - near
-     - 18.93, 4.99
+     - 12.04, 7.33
      - --
      - 7 of 7
    * - spare_n04
      - near
-     - 18.93, 10.56
+     - 12.04, 12.16
      - --
      - 7 of 7
    * - spare_n05
      - near
-     - 16.23, 24.23
+     - 12.04, 16.99
      - --
      - 7 of 7
    * - spare_n06
      - near
-     - 29.50, 4.99
-     - xor2, ao22
-     - 5 of 7
+     - 22.48, 7.33
+     - --
+     - 7 of 7
    * - spare_n07
      - near
-     - 29.50, 10.56
-     - ao22
-     - 6 of 7
+     - 22.48, 12.16
+     - --
+     - 7 of 7
    * - spare_n08
      - near
-     - 29.50, 21.53
+     - 25.18, 19.69
      - --
      - 7 of 7
    * - spare_n09
      - near
-     - 34.67, 4.99
-     - nand2, nor2, inv, oai22, xor2, ao22
-     - 1 of 7
+     - 27.51, 7.33
+     - --
+     - 7 of 7
    * - spare_n10
      - near
-     - 34.67, 10.56
-     - ao22
-     - 6 of 7
+     - 27.51, 12.16
+     - --
+     - 7 of 7
    * - spare_n11
      - near
-     - 42.54, 4.99
-     - nand2, nor2, inv, oai22, xor2, ao22
-     - 1 of 7
+     - 30.21, 19.69
+     - --
+     - 7 of 7
    * - spare_n12
      - near
-     - 42.54, 10.56
-     - nand2, nor2, ao22
-     - 4 of 7
+     - 40.65, 7.33
+     - --
+     - 7 of 7
    * - spare_n13
      - near
-     - 50.41, 4.99
-     - nand2, inv, aoi22, oai22, xor2, ao22
-     - 1 of 7
+     - 37.95, 14.86
+     - --
+     - 7 of 7
    * - spare_n14
      - near
-     - 50.41, 10.56
-     - nand2, nor2, inv, aoi22, oai22, xor2, ao22
-     - 0 of 7
+     - 37.95, 19.69
+     - --
+     - 7 of 7
    * - spare_n15
      - near
-     - 53.11, 24.23
-     - ao22
-     - 6 of 7
+     - 45.68, 7.33
+     - --
+     - 7 of 7
    * - spare_n16
      - near
-     - 55.58, 4.99
-     - nand2, nor2, inv, aoi22, oai22, xor2, ao22
-     - 0 of 7
+     - 42.98, 14.86
+     - --
+     - 7 of 7
    * - spare_n17
      - near
-     - 58.28, 10.56
-     - nand2, nor2, aoi22, oai22, xor2, ao22
-     - 1 of 7
+     - 42.98, 19.69
+     - --
+     - 7 of 7
    * - spare_n18
      - near
-     - 58.28, 24.23
-     - ao22
-     - 6 of 7
+     - 53.42, 7.33
+     - --
+     - 7 of 7
    * - spare_n19
      - near
-     - 68.85, 4.99
-     - nand2, nor2, inv, aoi22, oai22, xor2, ao22
-     - 0 of 7
+     - 50.72, 12.16
+     - --
+     - 7 of 7
    * - spare_n20
      - near
-     - 68.85, 10.56
-     - nand2, nor2, inv, aoi22, oai22, xor2, ao22
-     - 0 of 7
+     - 53.42, 19.69
+     - --
+     - 7 of 7
    * - spare_n21
      - near
-     - 66.15, 24.23
-     - ao22
-     - 6 of 7
+     - 63.85, 14.86
+     - --
+     - 7 of 7
    * - spare_n22
      - near
-     - 74.02, 4.99
-     - nor2, inv, aoi22, oai22, xor2, ao22
-     - 1 of 7
+     - 63.85, 19.69
+     - --
+     - 7 of 7
    * - spare_n23
      - near
-     - 74.02, 10.56
-     - nand2, inv, oai22, xor2, ao22
-     - 2 of 7
+     - 68.89, 7.33
+     - --
+     - 7 of 7
    * - spare_n24
      - near
-     - 71.32, 24.23
-     - ao22
-     - 6 of 7
+     - 68.89, 12.16
+     - --
+     - 7 of 7
    * - spare_n25
      - near
-     - 84.59, 4.99
-     - nand2, ao22
-     - 5 of 7
+     - 68.89, 19.69
+     - --
+     - 7 of 7
    * - spare_n26
      - near
-     - 84.59, 10.56
-     - ao22
-     - 6 of 7
+     - 79.32, 7.33
+     - --
+     - 7 of 7
    * - spare_n27
      - near
-     - 84.59, 21.53
-     - ao22
-     - 6 of 7
-   * - spare_g28
-     - grid
-     - 6.65, 37.79
+     - 76.62, 12.16
      - --
      - 7 of 7
-   * - spare_g29
-     - grid
-     - 38.33, 37.79
+   * - spare_n28
+     - near
+     - 76.62, 16.99
      - --
      - 7 of 7
-   * - spare_g30
-     - grid
-     - 64.61, 37.79
+   * - spare_n29
+     - near
+     - 84.36, 12.16
      - --
      - 7 of 7
-   * - spare_g31
-     - grid
-     - 104.39, 6.47
+   * - spare_n30
+     - near
+     - 84.36, 16.99
      - --
      - 7 of 7
-   * - spare_g32
-     - grid
-     - 112.49, 51.29
+   * - spare_n31
+     - near
+     - 92.09, 7.33
+     - --
+     - 7 of 7
+   * - spare_n32
+     - near
+     - 92.09, 12.16
      - --
      - 7 of 7
    * - spare_g33
      - grid
-     - 138.77, 11.87
+     - 6.65, 37.79
      - --
      - 7 of 7
    * - spare_g34
      - grid
-     - 125.27, 45.89
+     - 38.33, 45.89
      - --
      - 7 of 7
    * - spare_g35
      - grid
-     - 125.27, 74.51
+     - 64.61, 43.19
      - --
      - 7 of 7
    * - spare_g36
      - grid
-     - 125.27, 111.23
+     - 104.39, 6.47
      - --
      - 7 of 7
    * - spare_g37
      - grid
-     - 162.35, 17.27
+     - 93.59, 37.79
      - --
      - 7 of 7
    * - spare_g38
      - grid
-     - 170.45, 43.19
+     - 138.77, 11.87
      - --
      - 7 of 7
    * - spare_g39
      - grid
-     - 170.45, 74.51
+     - 125.27, 45.89
      - --
      - 7 of 7
    * - spare_g40
+     - grid
+     - 125.27, 79.91
+     - --
+     - 7 of 7
+   * - spare_g41
+     - grid
+     - 125.27, 111.23
+     - --
+     - 7 of 7
+   * - spare_g42
+     - grid
+     - 162.35, 17.27
+     - --
+     - 7 of 7
+   * - spare_g43
+     - grid
+     - 170.45, 43.19
+     - --
+     - 7 of 7
+   * - spare_g44
+     - grid
+     - 170.45, 79.91
+     - --
+     - 7 of 7
+   * - spare_g45
      - grid
      - 170.45, 111.23
      - --
      - 7 of 7
 
-41 clusters, 78 of 287 logic gates used, 209 free (with every cluster's two flops, TIEHI and TIELO).
+46 clusters, 0 of 322 logic gates used, 322 free (with every cluster's two flops, TIEHI and TIELO).
 
 .. list-table:: resampler_lanes12
    :header-rows: 1
@@ -1707,258 +1729,262 @@ spare stage chose for each cluster.
      - gates free
    * - spare_n00
      - near
-     - 5.66, 7.22
+     - 4.94, 7.36
      - --
      - 7 of 7
    * - spare_n01
      - near
-     - 5.66, 11.85
+     - 4.94, 12.27
      - --
      - 7 of 7
    * - spare_n02
      - near
-     - 5.66, 16.48
+     - 4.94, 19.88
      - --
      - 7 of 7
    * - spare_n03
      - near
-     - 16.48, 7.22
+     - 12.69, 7.36
      - --
      - 7 of 7
    * - spare_n04
      - near
-     - 16.48, 11.85
+     - 12.69, 12.27
      - --
      - 7 of 7
    * - spare_n05
      - near
-     - 16.48, 16.48
+     - 12.69, 19.88
      - --
      - 7 of 7
    * - spare_n06
      - near
-     - 21.89, 7.22
+     - 23.14, 7.36
      - --
      - 7 of 7
    * - spare_n07
      - near
-     - 21.89, 11.85
+     - 23.14, 12.27
      - --
      - 7 of 7
    * - spare_n08
      - near
-     - 21.89, 16.48
+     - 23.14, 19.88
      - --
      - 7 of 7
    * - spare_n09
      - near
-     - 32.70, 7.22
-     - xor2
-     - 6 of 7
+     - 28.20, 7.36
+     - --
+     - 7 of 7
    * - spare_n10
      - near
-     - 32.70, 11.85
+     - 28.20, 12.27
      - --
      - 7 of 7
    * - spare_n11
      - near
-     - 32.70, 16.48
+     - 28.20, 19.88
      - --
      - 7 of 7
    * - spare_n12
      - near
-     - 38.12, 7.22
-     - nor2, inv, xor2, ao22
-     - 3 of 7
+     - 41.35, 7.36
+     - --
+     - 7 of 7
    * - spare_n13
      - near
-     - 38.12, 11.85
-     - nand2, nor2
-     - 5 of 7
+     - 41.35, 12.27
+     - --
+     - 7 of 7
    * - spare_n14
      - near
-     - 38.12, 19.18
+     - 41.35, 17.18
      - --
      - 7 of 7
    * - spare_n15
      - near
-     - 48.93, 7.22
-     - nand2, nor2, inv, xor2, ao22
-     - 2 of 7
+     - 46.40, 7.36
+     - --
+     - 7 of 7
    * - spare_n16
      - near
-     - 48.93, 11.85
-     - ao22
-     - 6 of 7
+     - 46.40, 12.27
+     - --
+     - 7 of 7
    * - spare_n17
      - near
-     - 48.93, 19.18
-     - ao22
-     - 6 of 7
+     - 46.40, 17.18
+     - --
+     - 7 of 7
    * - spare_n18
      - near
-     - 57.04, 7.22
-     - nand2, nor2, oai22, xor2, ao22
-     - 2 of 7
+     - 54.16, 7.36
+     - --
+     - 7 of 7
    * - spare_n19
      - near
-     - 57.04, 11.85
-     - nand2, nor2, ao22
-     - 4 of 7
+     - 54.16, 12.27
+     - --
+     - 7 of 7
    * - spare_n20
      - near
-     - 57.04, 16.48
-     - nand2, nor2, ao22
-     - 4 of 7
+     - 54.16, 17.18
+     - --
+     - 7 of 7
    * - spare_n21
      - near
-     - 67.86, 7.22
-     - nand2, nor2, inv, aoi22, oai22, xor2, ao22
-     - 0 of 7
+     - 59.21, 7.36
+     - --
+     - 7 of 7
    * - spare_n22
      - near
-     - 67.86, 11.85
-     - nand2, nor2, aoi22, oai22, ao22
-     - 2 of 7
+     - 59.21, 12.27
+     - --
+     - 7 of 7
    * - spare_n23
      - near
-     - 67.86, 16.48
-     - ao22
-     - 6 of 7
+     - 59.21, 17.18
+     - --
+     - 7 of 7
    * - spare_n24
      - near
-     - 73.27, 7.22
-     - nand2, nor2, inv, aoi22, oai22, xor2, ao22
-     - 0 of 7
+     - 72.36, 7.36
+     - --
+     - 7 of 7
    * - spare_n25
      - near
-     - 73.27, 11.85
-     - nor2, inv, aoi22, xor2, ao22
-     - 2 of 7
+     - 72.36, 12.27
+     - --
+     - 7 of 7
    * - spare_n26
      - near
-     - 73.27, 16.48
-     - ao22
-     - 6 of 7
+     - 69.66, 17.18
+     - --
+     - 7 of 7
    * - spare_n27
      - near
-     - 84.08, 7.22
-     - nand2, nor2, inv, aoi22, oai22, xor2, ao22
-     - 0 of 7
+     - 80.12, 7.36
+     - --
+     - 7 of 7
    * - spare_n28
      - near
-     - 84.08, 11.85
-     - nand2, inv, xor2, ao22
-     - 3 of 7
+     - 80.12, 12.27
+     - --
+     - 7 of 7
    * - spare_n29
      - near
-     - 84.08, 16.48
-     - ao22
-     - 6 of 7
+     - 85.17, 7.36
+     - --
+     - 7 of 7
    * - spare_n30
      - near
-     - 89.50, 7.22
-     - nand2, nor2, inv, oai22, xor2, ao22
-     - 1 of 7
+     - 85.17, 12.27
+     - --
+     - 7 of 7
    * - spare_n31
      - near
-     - 89.50, 11.85
-     - nand2, inv, xor2, ao22
-     - 3 of 7
+     - 85.17, 17.18
+     - --
+     - 7 of 7
    * - spare_n32
      - near
-     - 89.50, 16.48
-     - ao22
-     - 6 of 7
+     - 95.62, 7.36
+     - --
+     - 7 of 7
    * - spare_n33
      - near
-     - 97.61, 7.22
-     - ao22
-     - 6 of 7
+     - 95.62, 12.27
+     - --
+     - 7 of 7
    * - spare_n34
      - near
-     - 97.61, 11.85
-     - ao22
-     - 6 of 7
-   * - spare_n35
-     - near
-     - 97.61, 16.48
-     - ao22
-     - 6 of 7
-   * - spare_g36
+     - 92.92, 17.18
+     - --
+     - 7 of 7
+   * - spare_g35
      - grid
      - 7.46, 42.92
      - --
      - 7 of 7
-   * - spare_g37
+   * - spare_g36
      - grid
-     - 56.96, 37.52
+     - 38.06, 56.42
      - --
      - 7 of 7
-   * - spare_g38
+   * - spare_g37
      - grid
      - 71.36, 37.52
      - --
      - 7 of 7
+   * - spare_g38
+     - grid
+     - 112.76, 7.28
+     - --
+     - 7 of 7
    * - spare_g39
      - grid
-     - 118.16, 7.28
+     - 112.76, 56.42
      - --
      - 7 of 7
    * - spare_g40
      - grid
-     - 118.16, 51.02
+     - 140.66, 7.28
      - --
      - 7 of 7
    * - spare_g41
      - grid
-     - 140.66, 7.28
+     - 129.86, 37.52
      - --
      - 7 of 7
    * - spare_g42
      - grid
-     - 129.86, 56.42
+     - 129.86, 83.96
      - --
      - 7 of 7
    * - spare_g43
      - grid
-     - 129.86, 83.96
+     - 129.86, 116.90
      - --
      - 7 of 7
    * - spare_g44
      - grid
-     - 129.86, 116.90
+     - 168.56, 7.28
      - --
      - 7 of 7
    * - spare_g45
      - grid
-     - 168.56, 12.68
+     - 176.66, 37.52
      - --
      - 7 of 7
    * - spare_g46
      - grid
-     - 176.66, 56.42
+     - 176.66, 83.96
      - --
      - 7 of 7
    * - spare_g47
-     - grid
-     - 176.66, 78.56
-     - --
-     - 7 of 7
-   * - spare_g48
      - grid
      - 176.66, 116.90
      - --
      - 7 of 7
 
-49 clusters, 77 of 343 logic gates used, 266 free (with every cluster's two flops, TIEHI and TIELO).
+48 clusters, 0 of 336 logic gates used, 336 free (with every cluster's two flops, TIEHI and TIELO).
 
 Next metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A later fix that only moves connections goes the way of the ``ID`` change.
-The base layers, the pins and the outline stay as released, and metal is
-changed on M1 to M5 and the vias V1 to V4 only; M6, M7, V5 and V6 are held.
+A later fix that only moves connections goes the way of the ``ID`` change
+made at commit 346a9a7, on that commit's layouts, which are not these: there
+``ID`` was mapped onto spare cells of a base without it. Its stages
+(flow/change.mk with flow/reconnect.tcl, flow/eco_route.tcl,
+flow/spare_map.py, flow/change_finish.tcl, flow/change_shorts.py and
+flow/change_picture.py, and the base's design descriptions
+design_base.json and design_lanes12_base.json with rtl/base) stay in the
+tree but are not part of the build: a change on these layouts includes
+flow/change.mk in the Makefile again, sets ``CHANGE`` in flow/config.mk, and
+points the base's design descriptions at this RTL. The base layers, the pins
+and the outline stay as released, and metal is changed on M1 to M5 and the
+vias V1 to V4 only; M6, M7, V5 and V6 are held.
 
 1. Change the RTL, raise ``METAL_REVISION``, and keep the previous version of
    each changed module under rtl/base with its design descriptions.

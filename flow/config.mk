@@ -94,8 +94,13 @@ CLOCK_SKEW_LIMIT_PS = 80
 HOLD_MARGIN_PS = 15
 HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 SETUP_MARGIN_PS = 0
-# Registers that get a delay cell at their clock pin after the tree is built (flow/cts_repair.tcl); none here.
-CLOCK_DELAY_REGISTERS =
+# Registers that get a delay cell at their clock pin after the tree is built (flow/cts_repair.tcl). The residual's
+# top three bits, horizontal and vertical, capture paths of 27 levels that are all SLVT already, under a copy of the
+# clock gate whose clock arrives about 45 ps before the launch registers' (y_result[41]: launch 316.0, capture 271.4
+# ps at the tree stage); they were the six worst endpoints after the tree's repair, from -39.4 to -7.4 ps, with the
+# next at -0.1 ps (runs/closure.rst, section Capture clocks of the residual).
+CLOCK_DELAY_REGISTERS = u_weights/y_result[41]_reg u_weights/weight_x[41]_reg u_weights/y_result[40]_reg \
+  u_weights/weight_x[40]_reg u_weights/y_result[39]_reg u_weights/weight_x[39]_reg
 CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
 
 # routing

@@ -20,6 +20,8 @@ XCHECK_BROKEN_FLOP = u_result_fifo.count[0]_reg
 # on that tree): their launched paths keep over 580 ps of setup, and their hold at FF is 39 ps at the horizontal and
 # 16 ps at the vertical register, which the hold repair after it makes good. With the horizontal four alone the
 # vertical bit 41 was the worst endpoint after the tree's repair (-5.8 ps), so it is delayed as well; its clock then
-# arrives latest in the tree, about 337 ps against the limit of 350.
+# arrives latest in the tree, about 337 ps against the limit of 350. On the placement of the mended RTL the vertical
+# bit 40 was the worst endpoint after the tree's repair (-19.0 ps, capture clock 273.2 ps against 303.9 ps at the
+# launch register), so it is delayed too.
 CLOCK_DELAY_REGISTERS = u_weights/weight_x[41]_reg u_weights/weight_x[40]_reg u_weights/weight_x[39]_reg \
-  u_weights/weight_x[38]_reg u_weights/y_result[41]_reg
+  u_weights/weight_x[38]_reg u_weights/y_result[41]_reg u_weights/y_result[40]_reg

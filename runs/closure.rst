@@ -83,3 +83,30 @@ Not done
 The hold buffers that the chains need (about 3,500 of 4,064 end at a scan input) were not reduced in these
 runs; the chains ordered on the clock tree later took them to 1,195 (scan-reorder.rst). The repair stage does not
 repair hold, and none was needed in these runs.
+
+Capture clocks of the residual
+------------------------------
+
+The layout built again from the mended RTL of runs/handshake-mend.rst (commit 87811dd) placed the weight
+generator differently, and the residual's top bits came back as the worst endpoints after the tree's repair:
+-39.4 ps at ``y_result[41]`` and -37.0 ps at ``weight_x[41]``, then -20.0 and -17.8 ps at bit 40 and -9.7 and
+-7.4 ps at bit 39, with the next endpoint at -0.1 ps (TNS -131.4 ps). The base of the spare cells had -4.2 ps at
+that stage. ``make path-budget`` on the tree's database reads the worst path, from ``scaled_carry[0][11]`` to
+``y_result[41]``, as 27 cells, every one SLVT, 830.0 ps of cell delay and 10.3 ps of wire over 80.4 um, with the
+launch clock at 316.0 ps and the capture clock at 271.4 ps: 44.6 ps of skew against the path, of which
+common-path pessimism removal gives back 25.1 ps. The logic is as short as its cells allow and the wires are
+short, so the capture clock is where the time is.
+
+The release therefore takes the derivative's fix (closure-lanes12.rst): flow/config.mk names the six registers,
+and each gets a ``BUFx2`` LVT delay at its clock pin in the tree stage's repair. The repair log gives each clock
+about 21 ps later (``y_result[41]`` 313.2 to 334.6 ps, ``weight_x[41]`` 316.2 to 337.3 ps, the latest at 337.5
+ps against the limit of 350), and the paths they launch keep 587 ps of setup or more. The tree stage then ended at
+-22.5 ps (``y_result[41]``), -20.5 ps (``weight_x[41]``), -4.5 and -1.6 ps at bit 40 and -0.1 ps beyond, with TNS
+-49.1 ps; after repair on global route the worst was -30.3 ps. A second delay cell in series was not tried: it
+would take those clocks past the 350 ps insertion limit.
+
+The derivative's new placement had ``y_result[40]`` as its worst endpoint after the tree's repair (-19.0 ps,
+capture clock 273.2 ps against 303.9 ps at launch), so flow/config_lanes12.mk adds it to its five; the tree stage
+then ended at -17.0 ps on a scan input (``u_ahb.write_ctrl_reg/SI``, a path the crossing constraints bound to one
+main clock period), with -9.0 ps at ``req_ready_reg/D`` from ``fill_valid`` and -7.5 ps or better in the weight
+generator.
