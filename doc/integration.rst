@@ -1426,9 +1426,10 @@ reset. A write or a transfer other than a word gets the two-cycle ERROR.
 Metal revision
 ~~~~~~~~~~~~~~
 
-The metal revision counts the metal-only changes of a configuration's layout,
-and is 1 for the layout that first carries ``ID``: these layouts, built from
-the RTL at every layer. The RTL holds the value as ``METAL_REVISION`` in
+The metal revision counts the metal-only changes of a configuration's layout.
+It is 1 in these layouts, which are built from the RTL at every layer and
+take the place of the unreleased layouts of commit 346a9a7, where ``ID``
+first stood, also at 1. The RTL holds the value as ``METAL_REVISION`` in
 rtl/resampler_pkg.sv, and synthesis folds ``ID`` into the read multiplexer,
 so no cell holds a revision bit alone. The next metal-only change must raise
 both together: it sets ``METAL_REVISION``, and its mapping onto spare cells

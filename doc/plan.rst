@@ -938,6 +938,11 @@ read-only identification register, ``ID`` at 0x10 (doc/interface.rst), and adds 
 layout that carries spare cells, so that the block can take a later fix without new base layers. The requirements
 are unchanged.
 
+That change was made at commit 346a9a7 and not released. The layouts built since from the RTL that mends the
+snapshot handshake and the first tile's request (runs/handshake-mend.rst) carry ``ID`` from the RTL at every
+layer, with the same spare population and all spares free. The sections below describe the change as it was made,
+and its stages stay in the tree outside the build.
+
 Register
 ~~~~~~~~
 
