@@ -109,6 +109,8 @@ ROUTE_SLEW_MARGIN_PCT = 15
 
 # repair on extracted parasitics
 ECO_SETUP_MARGIN_PS = 5
+# the hold slack that a register swapped to SLVT on the routed block must keep (flow/eco.tcl)
+ECO_REGISTER_HOLD_MARGIN_PS = 5
 
 # finish
 FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL

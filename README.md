@@ -102,123 +102,21 @@ LANES=12` under build/flow/lanes12/views/, and its integration notes are doc/int
 at LANES = 12. Commits after 9f2a1ae add records, documents and the project's own scripts, and change no flow stage; one makes
 the own clock check log the report it reads.
 
-## Release 1.2, candidate
+## Release 1.2, candidate (not released)
 
-Release 1.2 adds the read-only identification register `ID` at 0x10 (0x0001_0606 at six lanes, 0x0001_030C at
-twelve) to both configurations as a metal-only change: both layouts now carry spare cells, and `ID` is made of
-spare gates reconnected by wiring on M2 to M5 and the vias V1 to V4, with the base layers, the pins, the outline, M6, M7, V5
-and V6 as the base has them (doc/plan.rst, section Identification register on spare cells; doc/integration.rst,
-section Identification register and spare cells).
+Commit 346a9a7 was the candidate for release 1.2: both layouts with spare cells (bases of commit 37c2840), and the
+identification register `ID` added to them as a metal-only change on spare gates, routed on M2 to M5 and V1 to V4.
+Its runs from fresh clones gave SIGNOFF PASS at both lane counts, with `[frozen]` holding the base layers, pins,
+outline, M6, M7, V5 and V6 (runs/signoff-runs.rst, section Release 1.2 runs; runs/id-change.rst). It was not
+declared: one item of its release runs was left (each rebuilt base's finished DEF against the base commit's own
+run), and its RTL carries both defects that the layouts below mend. Its layouts are not carried forward.
 
-The candidate is commit 346a9a7, and the bases are commit 37c2840. Its runs were made from fresh clones of 346a9a7
-with an empty build folder and an empty HOME, side by side at eight threads a run (runs/signoff-runs.rst, section
-Release 1.2 runs; runs/id-change.rst, section Runs from fresh clones). In each clone `make signoff` rebuilt the
-base from its own design description (design_base.json, design_lanes12_base.json: the base's AHB slave and package
-in rtl/base) and then made the change on the finished base (flow/change.mk), and signed off the changed block with
-`[frozen]` against the base:
-
-- `make signoff` gave SIGNOFF PASS (29 checks; `lock` was not applicable in that clone's folder, which had no
-  locked limits beside it) and every own check passed; `make views` in the same clone passed 105 of 105 view
-  checks, with the abstract equal byte for byte to the base's; and `signoff run signoff/resampler.toml --release`
-  on that build gave SIGNOFF PASS with 30 checks, `lock` among them.
-- `make signoff LANES=12` gave SIGNOFF PASS (30 checks) and every own check passed; `make views LANES=12` in the same clone
-  passed 105 of 105 view checks, with the abstract equal byte for byte to the base's; and `signoff run
-  signoff/resampler_lanes12.toml --release` on that build gave SIGNOFF PASS with 30 checks.
-- `.ci/run` in a third clone with an empty HOME passed (`make ci` in 46 minutes, beside the other runs).
-
-signoff/pending is empty and tb/pending does not exist.
-
-It is not declared a release yet, for one item of its release runs: each rebuilt base's finished DEF has not been
-compared byte for byte with the base commit's own run. The working build that ran the base commit was lost with
-its machine before that comparison was made. In this session both bases of 37c2840 were built again from fresh
-clones up to the tree stage: at both lane counts the synthesised netlist, the placed database and the tree database
-equal the candidate's byte for byte, and the route stage's input stamp (the tree database, the scripts, the
-constraints and the settings) is the same file in both. The candidate's finished base DEFs have sha256
-e0afc224...bebddcb (six lanes) and 936228b3...cef4c0f (twelve lanes); the remaining step is `make finish` and
-`make finish LANES=12` at 37c2840 and a comparison with them.
-
-What changed against releases 1.0 and 1.1:
-
-- Spare cells: 41 clusters (451 cells, 82 of them flops) at six lanes and 49 (539 cells, 98 flops) at twelve,
-  0.85% of the cells, LVT, inputs tied, outputs open, flops on no chain (runs/spares.rst).
-- `ID`: 78 spare gates in 21 clusters at six lanes and 77 in 24 at twelve, all in the field over the AHB slave;
-  168 and 171 nets rerouted, no cell added, removed, moved or resized.
-- Layers changed by the change: M2 to M5 and V1 to V4; scripts/wire_compare.py finds no M1 segment that differs from
-  the base. Held: M6, M7, V5, V6, every base layer, the pins and the outline.
-
-Figures of the changed blocks, from the candidate's `make signoff` runs (`signoff` and the own checks); power and
-drop are *estimates*, as in releases 1.0 and 1.1:
-
-`resampler` (`LANES` = 6), changed block of the candidate's `make signoff`:
-
-| Target | Specification | Measured | Status | Run |
-|---|---|---|---|---|
-| Main clock, setup at SS, routed | 943 ps, slack >= 0 | +14.24 ps (base +14.24), `u_weights/scaled_sum[0][11]_reg` to `weight_x[40]_reg` | met | `signoff` slack |
-| Hold at FF and in shift, routed | slack >= 0 | +6.86 ps on `res_ready` (base +6.48) | met | `signoff` slack |
-| Throughput | at most 6.0 cycles a sample | 6.0 | met | bench test=workload |
-| Latency | at most 32 cycles | 31 cycles | met | bench test=workload |
-| Size | about 50,000 placed cells | 50,306 synthesised (new RTL); 57,130 placed; 57,007 finished cells (taps and fillers aside), of them 451 spare cells, 78 in use by `ID` | met | `signoff` size, scripts/check_vt.py |
-| Outline | die at most 21,170.2 um2 | die 178.2 x 118.8 um (21,170.16 um2), core 173.88 x 114.48 um, unchanged from the base | met | `signoff` goals, frozen |
-| Pins, macros, keep-outs, layers, chains | as the plan gives | 61 of 61 floorplan checks; pins unchanged from the base | met | scripts/check_floorplan.py, `signoff` frozen |
-| Clock insertion and skew, `clk` | 350 ps, 80 ps | 315.7 ps, 74.1 ps (base 315.0, 74.1) | met | flow/clock_report.tcl |
-| Clock insertion and skew, `hclk` | 350 ps, 80 ps | 99.2 ps, 5.2 ps (base 93.6, 5.0) | met | same |
-| SLVT share | at most 35% of cells | 4.7% (2,706 of 57,007) | met | scripts/check_vt.py |
-| Scan | at most eight balanced chains | 8 chains of 921 to 922 flops; the 82 spare flops are on no chain; shift simulation passes | met | tests/scan, scripts/check_floorplan.py |
-| Routing | no overflow, no router markers | change route 341, 37, 13, 0 markers; 0 of 56,816 signal nets open, 0 shorts; flow/change_shorts.py 0 shorts | met | make change, `signoff` routing |
-| Frozen against the base | base layers, pins, outline, M6, M7, V5, V6 unchanged | 7 of 7: 0 changes each; 0 cells added, removed, resized or moved; 168 nets rerouted (90 changed, 78 added), on M2 to M5 and V1 to V4 | met | `signoff` frozen, scripts/wire_compare.py |
-| DRC, LVS, equivalence, rtl, crossings, gatesim | clean | DRC 3 of 3 (44 of 216 windows), LVS 7 of 7, equiv 6 of 6, rtl 7 of 7 (83 of 22,887 points on random cycles), crossings 7 of 7, gatesim 22 of 22 | met | `signoff` |
-| Slew, capacitance and port buffers | Liberty limits | 13 of 13; worst slew 0.281 ns of 0.32 | met | `signoff` electrical |
-| Power at the workload | recorded | 60.87 mW at TT, 39.91 mW of it the SRAMs (*estimate*) | recorded | `signoff` power |
-| Static IR drop | at most 3% per rail | VDD 5.16 mV (0.74%), VSS 5.60 mV (0.80%) (*estimate*) | met | `signoff` ir |
-| Testbench, coverage, mutants | pass; 90% lines and branches; 85% and 70% of mutants | 11 runs pass; 100% of 646 lines and 283 branches; 29 of 30 and 20 of 20 | met | `signoff` bench, coverage, mutants |
-| Sign-off record | within 2% of runs/signoff.csv | 17 of 17 | met | `signoff` record |
-| Hand-off views | abstract, models, netlists, SPEF, GDS, SDC | 105 of 105 view checks; the abstract equals the base's byte for byte | met | `make views` |
-
-`resampler_lanes12` (`LANES` = 12), changed block of the candidate's `make signoff LANES=12`:
-
-| Target | Specification | Measured | Status | Run |
-|---|---|---|---|---|
-| Main clock, setup at SS, routed | 943 ps, slack >= 0 | +15.41 ps (base +15.41), `u_weights/scaled_carry[0][9]_reg` to `weight_x[41]_reg` | met | `signoff` slack |
-| Hold at FF and in shift, routed | slack >= 0 | +7.62 ps (base +7.62) | met | `signoff` slack |
-| Throughput | goal at most 3.0 cycles a sample | 3.0 | met | bench test=workload |
-| Latency | at most 32 cycles | 28 cycles | met | bench test=workload |
-| Size | under the 100,000-cell ceiling | 60,572 synthesised (new RTL); 68,066 placed; 67,927 finished cells (taps and fillers aside), of them 539 spare cells, 77 in use by `ID` | met | `signoff` size, scripts/check_vt.py |
-| Outline | goal: die at most 23,542.7 um2 | die 187.92 x 125.28 um (23,542.6 um2), core 183.6 x 120.96 um, unchanged from the base | met | `signoff` goals, frozen |
-| Pins, macros, keep-outs, layers, chains | as the plan gives | 61 of 61 floorplan checks; pins unchanged from the base | met | scripts/check_floorplan.py, `signoff` frozen |
-| Clock insertion and skew, `clk` | 350 ps, 80 ps | 310.6 ps, 66.6 ps (base 308.6, 66.6) | met | flow/clock_report.tcl |
-| Clock insertion and skew, `hclk` | 350 ps, 80 ps | 103.3 ps, 6.2 ps (base 98.2, 6.1) | met | same |
-| SLVT share | at most 35% of cells | 4.3% (2,933 of 67,927) | met | scripts/check_vt.py |
-| Scan | eight balanced chains | 8 chains of 1,013 to 1,014 flops; the 98 spare flops are on no chain; shift simulation passes | met | tests/scan, scripts/check_floorplan.py |
-| Routing | no overflow, no router markers | change route 405, 10, 5, 0 markers; 0 of 67,646 signal nets open, 0 shorts; flow/change_shorts.py 0 shorts | met | make change, `signoff` routing |
-| Frozen against the base | base layers, pins, outline, M6, M7, V5, V6 unchanged | 7 of 7: 0 changes each; 0 cells added, removed, resized or moved; 171 nets rerouted (94 changed, 77 added), on M2 to M5 and V1 to V4 | met | `signoff` frozen, scripts/wire_compare.py |
-| DRC, LVS, equivalence, rtl, crossings, gatesim | clean | DRC 3 of 3 (50 of 247 windows), LVS 7 of 7, equiv 6 of 6, rtl 7 of 7 (80 of 25,137 points on random cycles), crossings 7 of 7, gatesim 22 of 22 | met | `signoff` |
-| Slew, capacitance and port buffers | Liberty limits | 13 of 13; worst slew 0.292 ns of 0.32 | met | `signoff` electrical |
-| Power at the workload | recorded | 75.11 mW at TT, 39.87 mW of it the SRAMs (*estimate*) | recorded | `signoff` power |
-| Static IR drop | at most 3% per rail | VDD 5.32 mV (0.76%), VSS 5.51 mV (0.79%) (*estimate*) | met | `signoff` ir |
-| Testbench, coverage, mutants | as the release | 11 runs pass; 100% of 645 lines and 283 branches; 29 of 30 and 20 of 20 (28 of 30 by the design's own bench alone) | met | `signoff` bench, coverage, mutants |
-| Sign-off record | within 2% of runs/signoff.csv | 17 of 17 | met | `signoff` record |
-| Hand-off views | as the release | 105 of 105 view checks; the abstract equals the base's byte for byte | met | `make views LANES=12` |
-
-Open or not checked, with the reason:
-
-- The base DEF comparison above.
-- The detailed router does not report a short against the FIXED wiring it is handed (runs/id-change.rst), so
-  flow/change_shorts.py stands in for it before sign-off. It draws the changed nets' segments, vias and patches
-  against every other net's wiring on the same layer; it draws no cell pin or obstruction and measures no spacing.
-  `signoff`'s routing, DRC and LVS checks then judged the whole block and passed.
-- `hclk` insertion rose by about 6 ps at both lane counts with the change (within its 350 ps limit, skew near
-  5 ps); not traced net by net.
-- The spare cells themselves are not simulated, and the unused ones are reached by no check.
-- The `rtl` check rests 83 of 22,887 compare points on 20,000 random cycles rather than a proof, and the other
-  caveats of releases 1.0 and 1.1 stand: the SRAM's one typical view, the DRC deck's sample of windows, the timing
-  models' one clock-to-output an arc, capture mode untimed.
-- flow/change_finish.tcl repeats the checks and extraction of flow/finish.tcl without the fill; folding them would
-  change a base stage's script and so rebuild the bases.
-- CI (`make ci`) does not run the change's stages; they run under `make signoff`.
-
-Releases 1.0 and 1.1 are built from their own commits (`git checkout 3618d5c` and `git checkout 9f2a1ae`, then
-`make signoff` or `make signoff LANES=12`), the bases of 1.2 from commit 37c2840 the same way; from commit fd0b619
-on, `make signoff` builds the base and then the change.
+The change's own stages stay in the tree outside the build and CI: flow/change.mk (no longer included by the
+Makefile) with flow/change_finish.tcl, flow/change_shorts.py and flow/change_picture.py, and the base's design
+descriptions design_base.json and design_lanes12_base.json with rtl/base; flow/spare_map.py, flow/reconnect.tcl
+and flow/eco_route.tcl, which the change also used, still serve `make spare-trial`. The stages run at commit
+346a9a7 (`git checkout 346a9a7`, then `make signoff` or `make signoff LANES=12`, which build
+the base and then the change), and the bases alone at commit 37c2840.
 
 ## Derivative at LANES = 12
 
@@ -297,7 +195,7 @@ at 010afd5, and 46 at 346a9a7 beside the release 1.2 candidate's runs, on a slow
 hours a configuration, so they run under `make signoff` and `make signoff LANES=12` and not in CI, and the
 derivative's coverage and mutants, which need only the sources, run in its whole `signoff` run.
 
-Two configurations build from the same RTL. Without `LANES`, every target builds release 1.0 (`LANES` = 6,
+Two configurations build from the same RTL. Without `LANES`, every target builds the release configuration (`LANES` = 6,
 design.json, signoff/resampler.toml, flow/config.mk) under build/flow/. With `LANES=12`, it builds the derivative
 `resampler_lanes12` (design_lanes12.json, which defines `RESAMPLER_LANES` = 12, signoff/resampler_lanes12.toml,
 and flow/config_lanes12.mk read on top of flow/config.mk) under build/flow/lanes12/, for example
@@ -308,8 +206,7 @@ The stages run one by one with `make synth`, `make floorplan`, `make pdn`, `make
 repair stage on the routed block swaps cells to SLVT and leaves placement and wiring as they are. `make views` writes the hand-off
 views (abstract, timing models, netlists, SPEF, GDS, SDC, hand-off SDC, chain report) under build/flow/views/ and checks them against each other, against the database, and in OpenSTA against
 the netlist and SPEF. `make paths` writes the worst setup and hold endpoints of the finished block by mode and
-unit, and `make picture` the placement and routed pictures under runs/, and `make change-picture` the window of the
-metal-only change with its used spares and its nets' wiring by layer. `make place-paths` and
+unit, and `make picture` the placement and routed pictures under runs/. `make place-paths` and
 `make place-congestion` read a placed database before the tree is built, the setup by unit and the register
 file's read paths, and the routing demand by tile after a global route (runs/congestion*.png).
 `make path-budget` splits one setup path of a stage's database into its clocks, cell delay, wire delay and placed
@@ -319,8 +216,8 @@ flow/eco_route.tcl and compares every other net's wiring before and after it (sc
 `make signoff` rebuilds the layout, runs `signoff run signoff/resampler.toml`, and then the project's own checks
 of what `signoff` does not measure, each logged under build/signoff/own/: the scan shift simulation of the
 finished block (tests/scan), the four-state simulation after reset (tests/xcheck, on the synthesised and on the
-finished netlist),
-the floorplan, pin and chain targets (scripts/check_floorplan.py), clock insertion and skew
+finished netlist, with the six flops of the snapshot handshake, which have no reset, started at random known
+values once both resets are low), the floorplan, pin and chain targets (scripts/check_floorplan.py), clock insertion and skew
 (flow/clock_report.tcl) and the SLVT share (scripts/check_vt.py). It fails if `signoff` fails or any own check
 does. `make -C tests/weight_generator` runs the weight generator against the model on every phase.
 
@@ -329,7 +226,7 @@ does. `make -C tests/weight_generator` runs the weight generator against the mod
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog RTL, `resampler` at the top, `LANES` in rtl/resampler_pkg.sv (6, or `RESAMPLER_LANES` where a design description defines it) |
-| tb/ | self-checking testbench, eleven runs |
+| tb/ | self-checking testbench, twelve runs |
 | model/ | bit-exact Python model and the generators of tests/cases and the ROM modules |
 | constraints/ | SDC for the `func` and `shift` modes |
 | flow/ | Yosys and OpenROAD stages, OpenDB scripts for floorplan, scan and pictures |
