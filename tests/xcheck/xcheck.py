@@ -124,7 +124,7 @@ for name, body in re.findall(r"^module (\w+) \((.*?)^endmodule", model_text, re.
 cell_of = {}
 with open(netlist) as source:
     for line in source:
-        found = re.match(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\($", line)
+        found = re.match(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(", line)
         if found:
             cell_of[found.group(2).lstrip("\\")] = found.group(1)
 generator = random.Random(arguments.seed)
