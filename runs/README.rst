@@ -71,6 +71,15 @@ spare cells                 12     eco        15.4      0.0       7.6        0  
 1.2 candidate, base         12     route      -26.5     -0.13     13.3       0         0      12,803
 1.2 candidate, base         12     eco        15.4      0.0       7.6        0         --     12,803
 1.2 candidate, change       12     change     15.4      0.0       7.6        --        0      12,803
+mended RTL                  6      place      -262.1    -7.49     -2.4       --        --     10,691
+mended RTL, no delays       6      cts        -39.4     -0.13     13.6       --        --     --
+mended RTL                  6      cts        -22.5     -0.05     13.6       --        --     11,248
+mended RTL                  6      route      -30.3     -0.17     11.0       0         0      11,332
+mended RTL                  6      eco        3.5       0.0       6.5        0         --     11,332
+mended RTL                  12     place      -209.1    -10.4     -3.9       --        --     12,134
+mended RTL                  12     cts        -17.0     -0.05     13.9       --        --     12,726
+mended RTL                  12     route      -19.5     -0.15     13.1       0         0      12,823
+mended RTL                  12     eco        9.1       0.0       7.9        0         --     12,823
 ==========================  =====  =========  ========  ========  =========  ========  =====  ==========
 
 Rows from "gates split" on come from runs with the clock gates split beside their registers and, from "gates split,
@@ -91,6 +100,11 @@ from fresh clones of commit 346a9a7 (signoff-runs.rst, section Release 1.2 runs)
 design description, and the change on it (id-change.rst, section Runs from fresh clones), whose row gives the
 change's own extraction after its route, with the router's markers at the end; its area is the base's, since no cell
 was added, moved or resized.
+
+The "mended RTL" rows are the layouts of commit 87811dd's RTL, built from synthesis in the working build with the
+flow of commits a0ade20 to f3c9b83 (handshake-mend.rst): the six-lane tree stage once without and then with the
+delay cells of closure.rst, section Capture clocks of the residual, and the repair stage's register swaps of commit
+a66614d; the derivative with ``y_result[40]`` delayed as well.
 
 Setup and hold on paths that start or end at an SRAM rest on the macro's one typical view (0.7 V, 25 C, read at every
 corner with twice the derate) and are estimates. The hold figure of the first finish row (scan enable buffered, -1.5
@@ -138,6 +152,8 @@ Records
 - placement-lanes12.rst: the derivative's placement, congestion map and clock tree, judged before routing.
 - closure-lanes12.rst: where the derivative lost its setup time against the release, the clock delay cells that
   closed it, and the run that signed it off.
+- handshake-mend.rst: the two RTL defects (stale snapshot copies after a reset, the first tile's late request),
+  their mend and tests, the two forms that failed, and the layouts built again from the mended RTL and signed off.
 - eco-route.rst: why a change routed on the routed block met markers in wiring it had not touched, and the
   procedure that routes only the change.
 - signoff-lanes12.rst: the derivative's first full pass, its whole sign-off runs, own checks, power and drop.

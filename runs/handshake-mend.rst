@@ -81,3 +81,50 @@ A read in the first cycle after a fabric reset that abandoned a read at the *fir
 measured separately (a copy of the bench with that edge allowed): 13 of 30 such reads had eight wait states, and
 one a cycle later had at most seven. That read must wait for the abandoned request's whole round trip and then
 its own; *Resampler interface*, section Access rules, states the exception.
+
+The layouts
+-----------
+
+Both configurations were built from synthesis to GDS in the working build, side by side at eight threads each
+(``make finish`` and ``make finish LANES=12``), with a CI run in a fresh clone beside them for part of the time.
+The first six-lane run was stopped after its tree stage (-39.4 ps) and taken again from the tree's repair with the
+delay cells of runs/closure.rst, section Capture clocks of the residual; the derivative's first run was stopped at
+the start of its route and taken again from the same stage with ``y_result[40]`` added. Placement was not repeated.
+
+.. image:: routed.png
+   :width: 600
+
+The picture is the finished six-lane block, with the spare clusters framed in magenta (weight generator orange,
+MAC array blue, register file green, SRAMs dark); runs/routed_lanes12.png is the derivative's.
+
+Stage figures, from each stage's report (setup at SS, hold at FF; the eco rows use the flow's own extraction):
+
+=====================  =====  ==========  ==========  =========  ===========================================
+Stage                  LANES  WNS (ps)    TNS (ps)    Hold (ps)  Note
+=====================  =====  ==========  ==========  =========  ===========================================
+place                  6      -262.1      -7,493      -2.4       area 10,691 um2 after legalisation
+tree, no delays        6      -39.4       -131.4      13.6       ``y_result[41]``, capture clock 44.6 ps early
+tree, delays           6      -22.5       -49.1       13.6       six registers delayed
+global route, repair   6      -30.3       -170.0      11.0       0 overflow, 15.77% of resources
+extracted              6      -5.9        -8.7        6.5        0 router markers (13,976 after the first pass)
+repair stage           6      +3.5        0           6.5        5 cells and 5 registers to SLVT
+place                  12     -209.1      -10,414     -3.9
+tree, delays           12     -17.0       -53.5       13.9       ``y_result[40]`` added
+global route, repair   12     -19.5       -154.3      13.1       0 overflow, 17.07% of resources
+extracted              12     +9.1        0           7.9        0 router markers (16,673 after the first pass)
+=====================  =====  ==========  ==========  =========  ===========================================
+
+Detailed routing took 65 minutes at six lanes (20.2 GB at the peak) and 69 at twelve (23.3 GB), with the two routes
+and the CI run sharing the 15 cores.
+
+Sign-off in the working build:
+
+- ``make signoff``: SIGNOFF PASS, 29 checks (frozen, antenna, rebuilt, levels and faults not applicable), record 17
+  of 17 within 2% of runs/signoff.csv; setup +3.46 ps, hold +6.55 ps. Own checks: scan, floorplan (61 of 61),
+  clock (310.1 and 63.8 ps for ``clk``, 95.6 and 3.9 ps for ``hclk``) and SLVT share (4.6%) passed; the four-state
+  check failed on the finished netlist, because xcheck.py did not read instance names written on one line with
+  their pins ("no instance snapshot_request_reg"). After the fix (commit f3c9b83) ``make own-xcheck`` passed on the
+  same build, and the broken-reset run still failed as it must. ``make views`` passed 105 of 105 checks.
+- ``make signoff LANES=12``: SIGNOFF PASS, 29 checks, record 17 of 17; setup +9.05 ps, hold +4.11 ps. Every own
+  check passed: scan, four-state (with the fix), floorplan (61 of 61), clock (310.5 and 69.4 ps for ``clk``, 95.8
+  and 4.0 ps for ``hclk``) and SLVT share (4.5%).

@@ -8,17 +8,113 @@ holds the enable, the status and two counters. The block has about 50,000 placed
 
 ![Routed block at LANES = 6: weight generator orange, MAC array blue, register file green, SRAMs dark](runs/routed.png)
 
-The block is **signed off** as release 1.0. One `make signoff` from a fresh clone of commit 3618d5c (RTL
+The current layouts mend two defects of the RTL that releases 1.0 and 1.1 and the unreleased 1.2 candidate carry
+(runs/handshake-mend.rst): a counter read after a fabric reset, or around a main reset, could return the copy made
+for an earlier read, and the request waiting at the end of the first tile after a main reset was taken one cycle
+late. Both configurations were laid out again from the mended RTL (commit 87811dd), at every layer, with the spare
+cells and the identification register `ID`. In the working build, `make signoff` and `make signoff LANES=12`
+gave SIGNOFF PASS (29 checks each) and every own check passed (the six-lane four-state check after a fix of its
+name matching, below), and `make views` passed. These layouts are **signed off but not declared a release**:
+the release runs from fresh clones were started at commit f3c9b83 and are recorded in runs/signoff-runs.rst,
+section Layouts of the mended RTL, with what they gave.
+
+Releases 1.0 (commit 3618d5c) and 1.1 (commit 9f2a1ae) stay signed off as they were, with both defects; the sections
+below give their figures and how to build them.
+
+The RTL was frozen at commit 9459acf. One change has been made since, in commit 6ea5d41, for a setup miss of the
+routed block: the weight generator adds the parts of the centre tap's residual in one sum (runs/closure.rst).
+From there an RTL change needs a reason from a report, a review or a failing test, given in its commit message;
+commit 87811dd mends the two defects above, each shown by a test that fails on the RTL before it.
+
+## Targets
+
+The current layouts, from `make signoff` and `make signoff LANES=12` in the working build with the flow of commit
+f3c9b83 (RTL 87811dd), except where the last column names another. Setup is at SS (0.63 V, 100 C) with 5% OCV and
+28 ps of uncertainty, hold at FF, both in the `func` and the `shift` mode. A figure marked *estimate* rests on the
+SRAM's one typical view (0.7 V, 25 C, read at every corner with twice the derate) or on the 2 mW assumed for each
+SRAM; every other figure is measured on the routed layout with its extracted parasitics.
+
+`resampler` (`LANES` = 6):
+
+| Target | Specification | Measured | Status | Run |
+|---|---|---|---|---|
+| Main clock, setup at SS, routed | 943 ps, slack >= 0 | +3.5 ps, `u_weights/scaled_carry[1][4]_reg` to `y_result[41]_reg`, after the repair stage swapped five registers of the residual's top bit to SLVT (runs/closure.rst) | met | `signoff` slack |
+| Hold at FF and in shift, routed | slack >= 0 | +6.5 ps, `u_front_end.window[8][36]_reg` to `window[9][36]_reg` | met | `signoff` slack |
+| Throughput | one sample every 36/`LANES` cycles, goal at most 6.0 | 6.0 | met | bench test=workload |
+| Latency | at most 32 cycles | 31 cycles | met | bench test=workload |
+| Size | about 50,000 placed cells | 50,195 synthesised, 57,349 placed; 57,216 finished (taps and fillers aside), of them 506 spare cells | met | `signoff` size, scripts/check_vt.py |
+| Outline | 3:2 at 52% starting utilisation, die at most 21,170.2 um2 | die 178.2 x 118.8 um (21,170.16 um2), core 173.88 x 114.48 um | met | `signoff` goals |
+| Pins, macros, keep-outs, layers, chains | as the plan gives | 61 of 61 | met | scripts/check_floorplan.py |
+| Clock insertion and skew, `clk` | 350 ps, 80 ps | 310.1 ps, 63.8 ps | met | flow/clock_report.tcl |
+| Clock insertion and skew, `hclk` | 350 ps, 80 ps | 95.6 ps, 3.9 ps | met | same |
+| SLVT share | at most 35% of cells | 4.6% (2,636 of 57,216) | met | scripts/check_vt.py |
+| Scan | at most eight balanced chains | 8 chains of 921 to 922 flops, one lockup latch; the 92 spare flops on no chain; shift simulation passes | met | tests/scan |
+| Routing | no overflow, no router markers | 0 overflow (15.8% of resources); 13,976 markers after the first pass, 0 at the end | met | route stage, `signoff` routing |
+| DRC, LVS, equivalence, rtl, crossings, gatesim | clean | DRC 3 of 3 (44 of 216 windows), LVS 7 of 7, equiv 6 of 6, rtl 7 of 7 (83 of 7,605 registers' next states on 64 random runs of 20,000 cycles rather than a proof), crossings 7 of 7, gatesim 24 of 24 | met | `signoff` |
+| Slew, capacitance and port buffers | Liberty limits | 13 of 13; worst slew 0.288 ns of 0.32 | met | `signoff` electrical |
+| Power at the workload | recorded | 60.7 mW at TT, 39.9 mW of it the SRAMs (*estimate*) | recorded | `signoff` power |
+| Static IR drop | at most 3% per rail | 5.49 mV (0.78%) on the worse rail (*estimate*) | met | `signoff` ir |
+| Testbench, coverage, mutants | pass; 90% lines and branches; 85% and 70% of mutants | 16 runs pass; 100% of lines and branches; 29 of 30 and 20 of 20 | met | `signoff` bench, coverage, mutants |
+| Sign-off record | within 2% of runs/signoff.csv | 17 of 17 | met | `signoff` record |
+| Hand-off views | abstract, models, netlists, SPEF, GDS, SDC | 105 of 105 view checks | met | `make views` |
+
+`resampler_lanes12` (`LANES` = 12):
+
+| Target | Specification | Measured | Status | Run |
+|---|---|---|---|---|
+| Main clock, setup at SS, routed | 943 ps, slack >= 0 | +9.1 ps, `u_weights/scaled_carry[0][4]_reg` to `weight_x[40]_reg` | met | `signoff` slack |
+| Hold at FF and in shift, routed | slack >= 0 | +4.1 ps, `scan_in[1]` to `u_weights/y_gathered[1][3]_reg/SI` | met | `signoff` slack |
+| Throughput | goal at most 3.0 cycles a sample | 3.0 | met | bench test=workload |
+| Latency | at most 32 cycles | 28 cycles | met | bench test=workload |
+| Size | under the 100,000-cell ceiling | 60,586 synthesised, 68,340 placed; 68,203 finished (taps and fillers aside), of them 528 spare cells | met | `signoff` size, scripts/check_vt.py |
+| Outline | goal: die at most 23,542.7 um2 | die 187.92 x 125.28 um (23,542.6 um2), core 183.6 x 120.96 um | met | `signoff` goals |
+| Pins, macros, keep-outs, layers, chains | as the plan gives | 61 of 61 | met | scripts/check_floorplan.py |
+| Clock insertion and skew, `clk` | 350 ps, 80 ps | 310.5 ps, 69.4 ps | met | flow/clock_report.tcl |
+| Clock insertion and skew, `hclk` | 350 ps, 80 ps | 95.8 ps, 4.0 ps | met | same |
+| SLVT share | at most 35% of cells | 4.5% (3,083 of 68,203) | met | scripts/check_vt.py |
+| Scan | eight balanced chains | 8 chains of 1,014 flops, one lockup latch; the 96 spare flops on no chain; shift simulation passes | met | tests/scan |
+| Routing | no overflow, no router markers | 0 overflow (17.1% of resources); 16,673 markers after the first pass, 0 at the end | met | route stage, `signoff` routing |
+| DRC, LVS, equivalence, rtl, crossings, gatesim | clean | DRC 3 of 3 (50 of 247 windows), LVS 7 of 7, equiv 6 of 6, rtl 7 of 7 (81 of 8,377 registers' next states on random cycles), crossings 7 of 7, gatesim 24 of 24 | met | `signoff` |
+| Slew, capacitance and port buffers | Liberty limits | 13 of 13; worst slew 0.287 ns of 0.32 | met | `signoff` electrical |
+| Power at the workload | recorded | 75.2 mW at TT, 39.9 mW of it the SRAMs (*estimate*) | recorded | `signoff` power |
+| Static IR drop | at most 3% per rail | 4.94 mV (0.71%) on the worse rail (*estimate*) | met | `signoff` ir |
+| Testbench, coverage, mutants | as at six lanes | 16 runs pass; 100% of lines and branches; 29 of 30 and 20 of 20 | met | `signoff` bench, coverage, mutants |
+| Sign-off record | within 2% of runs/signoff.csv | 17 of 17 | met | `signoff` record |
+| Hand-off views | as at six lanes | VIEWS12 | met | `make views LANES=12` |
+
+What the layouts carry against releases 1.0 and 1.1: the mended AHB slave and port arbiter, `ID` at 0x10
+(0x0001_0606 at six lanes, 0x0001_030C at twelve, metal revision 1), and spare cells (46 clusters and 506 cells at
+six lanes, 48 and 528 at twelve, all free; doc/integration.rst, section Identification register and spare cells).
+The flow adds delay cells at the clock pins of the residual's top bits at six lanes as it did at twelve, and
+`y_result[40]` at twelve, and its repair stage on the routed block may swap registers to SLVT (runs/closure.rst,
+section Capture clocks of the residual).
+
+Open or not checked, with the reason:
+
+- Not a release: see the release runs named above.
+- Setup at six lanes is +3.5 ps, the smallest margin the block has had at sign-off (release 1.0 had +13.0 ps).
+  The residual's top bit is bound by its capture clock, which the clock insertion limit stops from coming later.
+- A read in the first cycle after a fabric reset that abandoned a counter read at the first edge of its data phase
+  can have eight wait states (*Resampler interface*, section Access rules); every other case measured stays within
+  seven.
+- The snapshot handshake's request has no reset, so the four-state check after reset (tests/xcheck) starts its six
+  flops at random known values once both resets are low; five seeds pass on the synthesised netlist, one on the
+  finished one.
+- In the working build's `make signoff` the six-lane four-state check failed on the finished netlist, because
+  xcheck.py did not find instance names written on one line with their pins; after the fix (commit f3c9b83)
+  `make own-xcheck` passed on the same build, and the twelve-lane `make signoff` ran with the fix.
+- doc/integration.rst's figures (timing of each interface, power, views) are those of the release 1.0 and 1.1
+  runs named there, not of these layouts; the pins, outline, ports, budgets and constraints are unchanged.
+- The caveats of releases 1.0 and 1.1 stand: the SRAM's one typical view, the DRC deck's sample of windows, the
+  timing models' one clock-to-output an arc, capture mode untimed, no test patterns.
+
+## Release 1.0
+
+Release 1.0 is signed off. One `make signoff` from a fresh clone of commit 3618d5c (RTL
 6ea5d41), with an empty build folder and an empty HOME, rebuilt it from synthesis to GDS and gave SIGNOFF PASS,
 and every one of the project's own checks passed. `make views` then wrote the hand-off views in the same clone
 and passed its 105 checks, and `signoff run signoff/resampler.toml --release` on that build gave SIGNOFF PASS
 (runs/signoff-runs.rst, section Release run). That run is "the release run" below.
-
-The RTL was frozen at commit 9459acf. One change has been made since, in commit 6ea5d41, for a setup miss of the
-routed block: the weight generator adds the parts of the centre tap's residual in one sum (runs/closure.rst).
-From there an RTL change needs a reason from a report, a review or a failing test, given in its commit message.
-
-## Targets
 
 Every figure is from the release run at commit 3618d5c (RTL 6ea5d41), except where the last column names
 another. Setup is at SS (0.63 V, 100 C) with 5% OCV and 28 ps of uncertainty, hold at FF, both in the `func` and
@@ -48,11 +144,7 @@ the routed layout with its extracted parasitics.
 | Testbench, coverage, mutants | pass, 90% lines and branches, 26 of 30 and 14 of 20 | pass | met | `signoff` bench, coverage, mutants, and `make ci` |
 | Hand-off views | abstract, models, netlists, SPEF, GDS, SDC | 105 of 105 view checks; hand-off constraints within 0.04 ps of the sign-off constraints in `func` | met | `make views` (runs/views.rst) |
 
-## Release 1.0
-
-Release 1.0 is commit 3618d5c. The release run signed it off: `make signoff` from a fresh clone with an empty
-build folder and an empty HOME, then `make views` and `signoff run signoff/resampler.toml --release` on the same
-build, all three passing. signoff/pending and tb/pending are empty.
+signoff/pending and tb/pending were empty at that commit.
 
 `make views` writes the views that the texture unit takes, under build/flow/views/:
 
@@ -83,6 +175,7 @@ Open or not checked, with the reason:
   (doc/integration.rst, section Timing models against the layout).
 - The `rtl` check of `signoff` rests 81 of 22,887 compare points on 20,000 random cycles rather than a proof.
 - Capture mode is not timed and no test patterns exist.
+- Its RTL carries the two defects that the current layouts mend (runs/handshake-mend.rst), and so does release 1.1.
 
 ## Release 1.1
 
@@ -119,6 +212,8 @@ and flow/eco_route.tcl, which the change also used, still serve `make spare-tria
 the base and then the change), and the bases alone at commit 37c2840.
 
 ## Derivative at LANES = 12
+
+This section describes the derivative as release 1.1 built it; the current layout's figures are under Targets.
 
 `resampler_lanes12` is the frozen RTL at `LANES` = 12, which takes one request every 3 cycles, so that eight
 units give 2.83 G samples a second and cover 4K120 4:2:0. It shares the release's clocks, modes, ports,
@@ -191,7 +286,8 @@ database, runs `signoff run --early` on it and holds it to the floorplan and sca
 derivative's lock, design and bench checks and takes the derivative through the same stages and checks. It took
 18 minutes on a clean clone at commit 5767cab, 24 at df5b06a with a routing run sharing the machine, 14 at
 7d9b1b3 beside a detailed route, 20 at ed56595 beside the release runs, 16
-at 010afd5, and 46 at 346a9a7 beside the release 1.2 candidate's runs, on a slower machine. Routing, extraction and the whole `signoff` run take about two
+at 010afd5, 46 at 346a9a7 beside the release 1.2 candidate's runs, on a slower machine, and 65 at a0ade20 beside
+two detailed routes, on a 15-core machine with a load near 19. Routing, extraction and the whole `signoff` run take about two
 hours a configuration, so they run under `make signoff` and `make signoff LANES=12` and not in CI, and the
 derivative's coverage and mutants, which need only the sources, run in its whole `signoff` run.
 
