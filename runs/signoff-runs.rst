@@ -331,3 +331,24 @@ is the same file in both. The candidate's finished base DEFs have sha256
 e0afc224005ba4f6864261e03b436f87af0f59186765facdcaa67c642bebddcb (six lanes) and
 936228b3f7a08cdc5a6681fc088a02cb57f3c1328601426908b7bef91cef4c0f (twelve lanes).
 
+
+Layouts of the mended RTL
+-------------------------
+
+The layouts built again from the RTL of commit 87811dd (handshake-mend.rst). In the working build, with the flow of
+commit f3c9b83 (the six-lane four-state check rerun after that commit's fix):
+
+==========================  ===================================  ============  ===========  ==========================
+Run                         Verdict                              Setup (ps)    Hold (ps)    Own checks
+==========================  ===================================  ============  ===========  ==========================
+``make signoff``            SIGNOFF PASS, 29 checks              +3.46         +6.55        all pass (xcheck rerun)
+``make signoff LANES=12``   SIGNOFF PASS, 29 checks              +9.05         +4.11        all pass
+``make views``              105 of 105                           --            --           --
+==========================  ===================================  ============  ===========  ==========================
+
+``record`` passed 17 of 17 in both, so runs/signoff.csv was not written again. ``lock`` passed in both.
+
+Release runs: ``make signoff`` and ``make signoff LANES=12`` in two fresh clones of commit f3c9b83 with an empty
+build folder and an empty HOME, side by side at eight threads each. At both lane counts the synthesised netlist,
+the placed database and the tree database equal the working build's byte for byte (sha256 6a9d04cb..., 500fd0a7...
+and 13d05bff... at six lanes; cc2e8838..., 11361239... and 4017a5aa... at twelve).
