@@ -344,6 +344,7 @@ Run                         Verdict                              Setup (ps)    H
 ``make signoff``            SIGNOFF PASS, 29 checks              +3.46         +6.55        all pass (xcheck rerun)
 ``make signoff LANES=12``   SIGNOFF PASS, 29 checks              +9.05         +4.11        all pass
 ``make views``              105 of 105                           --            --           --
+``make views LANES=12``     105 of 105                           --            --           --
 ==========================  ===================================  ============  ===========  ==========================
 
 ``record`` passed 17 of 17 in both, so runs/signoff.csv was not written again. ``lock`` passed in both.

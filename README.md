@@ -80,7 +80,7 @@ SRAM; every other figure is measured on the routed layout with its extracted par
 | Static IR drop | at most 3% per rail | 4.94 mV (0.71%) on the worse rail (*estimate*) | met | `signoff` ir |
 | Testbench, coverage, mutants | as at six lanes | 16 runs pass; 100% of lines and branches; 29 of 30 and 20 of 20 | met | `signoff` bench, coverage, mutants |
 | Sign-off record | within 2% of runs/signoff.csv | 17 of 17 | met | `signoff` record |
-| Hand-off views | as at six lanes | VIEWS12 | met | `make views LANES=12` |
+| Hand-off views | as at six lanes | 105 of 105 view checks | met | `make views LANES=12` |
 
 What the layouts carry against releases 1.0 and 1.1: the mended AHB slave and port arbiter, `ID` at 0x10
 (0x0001_0606 at six lanes, 0x0001_030C at twelve, metal revision 1), and spare cells (46 clusters and 506 cells at
