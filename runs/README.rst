@@ -104,7 +104,9 @@ was added, moved or resized.
 The "mended RTL" rows are the layouts of commit 87811dd's RTL, built from synthesis in the working build with the
 flow of commits a0ade20 to f3c9b83 (handshake-mend.rst): the six-lane tree stage once without and then with the
 delay cells of closure.rst, section Capture clocks of the residual, and the repair stage's register swaps of commit
-a66614d; the derivative with ``y_result[40]`` delayed as well.
+a66614d; the derivative with ``y_result[40]`` delayed as well. The release 1.2 runs, ``make signoff`` and ``make signoff LANES=12``
+from fresh clones of commit f3c9b83, gave the same finished DEFs byte for byte (signoff-runs.rst, section Layouts
+of the mended RTL), so their stage figures are these rows.
 
 Setup and hold on paths that start or end at an SRAM rest on the macro's one typical view (0.7 V, 25 C, read at every
 corner with twice the derate) and are estimates. The hold figure of the first finish row (scan enable buffered, -1.5

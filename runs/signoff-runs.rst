@@ -353,3 +353,18 @@ Release runs: ``make signoff`` and ``make signoff LANES=12`` in two fresh clones
 build folder and an empty HOME, side by side at eight threads each. At both lane counts the synthesised netlist,
 the placed database and the tree database equal the working build's byte for byte (sha256 6a9d04cb..., 500fd0a7...
 and 13d05bff... at six lanes; cc2e8838..., 11361239... and 4017a5aa... at twelve).
+
+The release runs then finished (``make signoff`` 103 minutes at six lanes, 116 at twelve):
+
+- six lanes: SIGNOFF PASS, 29 checks, every own check passed; setup +3.46 ps, hold +6.55 ps, the working build's
+  figures. Finished DEF sha256 a56c8043a802c2d6678e8cd102a709a3ee00e4956888398fc0d7d7e6aa5cf4b7, equal to the
+  working build's. ``make views`` in the same clone: 105 of 105, abstract sha256 f0b2cad1..., equal to the working
+  build's. ``signoff run signoff/resampler.toml --release --out build/signoff/release``: SIGNOFF PASS, 29 checks,
+  ``lock`` among them, in 12 minutes.
+- twelve lanes: SIGNOFF PASS, 29 checks, every own check passed; setup +9.05 ps, hold +4.11 ps. Finished DEF sha256
+  989b03912d77000a7e0b7fa647e0538f01a85ca2e52b2899331a6f5950a1d837, equal to the working build's. ``make views
+  LANES=12``: 105 of 105, abstract sha256 cebb1dae..., equal to the working build's. The first ``signoff run
+  signoff/resampler_lanes12.toml --release`` gave SIGNOFF FAIL with 28 checks passing: its mutants check could not
+  start a bench run ("prlimit: failed to execute .../mutants/bench0/test=fills.sh: Text file busy", an error of
+  the run's own script handling, no mutant judged). The same command with a new --out (``build/signoff/release_lanes12_b``) then
+  gave SIGNOFF PASS, 29 checks, ``lock`` among them, in 13 minutes.

@@ -8,15 +8,24 @@ holds the enable, the status and two counters. The block has about 50,000 placed
 
 ![Routed block at LANES = 6: weight generator orange, MAC array blue, register file green, SRAMs dark](runs/routed.png)
 
-The current layouts mend two defects of the RTL that releases 1.0 and 1.1 and the unreleased 1.2 candidate carry
+The current layouts mend two defects of the RTL that releases 1.0 and 1.1 and the unreleased candidate of commit 346a9a7 carry
 (runs/handshake-mend.rst): a counter read after a fabric reset, or around a main reset, could return the copy made
 for an earlier read, and the request waiting at the end of the first tile after a main reset was taken one cycle
 late. Both configurations were laid out again from the mended RTL (commit 87811dd), at every layer, with the spare
 cells and the identification register `ID`. In the working build, `make signoff` and `make signoff LANES=12`
 gave SIGNOFF PASS (29 checks each) and every own check passed (the six-lane four-state check after a fix of its
-name matching, below), and `make views` passed. These layouts are **signed off but not declared a release**:
-the release runs from fresh clones were started at commit f3c9b83 and are recorded in runs/signoff-runs.rst,
-section Layouts of the mended RTL, with what they gave.
+name matching, below), and `make views` passed.
+
+These layouts are **release 1.2**, commit f3c9b83 (RTL 87811dd). Its release runs were made from two fresh clones
+of that commit with an empty build folder and an empty HOME, side by side at eight threads each
+(runs/signoff-runs.rst, section Layouts of the mended RTL): in each, `make signoff` (`make signoff LANES=12`) gave
+SIGNOFF PASS with 29 checks and every own check passed, with a finished DEF equal byte for byte to the working
+build's; `make views` (`make views LANES=12`) passed 105 of 105 view checks; and `signoff run ... --release` on
+that build gave SIGNOFF PASS (at twelve lanes on its second run: the first stopped in the mutants check on
+"Text file busy" from one of its own bench scripts, with no mutant judged). signoff/pending is empty and tb/pending does not exist. `.ci/run` passed in a fresh
+clone of commit a0ade20 with an empty HOME (65 minutes); the commits after it change the repair stage on the routed
+block (flow/eco.tcl and its setting), the own four-state check's script and records, none of which `make ci` runs,
+and `make -n ci` parses.
 
 Releases 1.0 (commit 3618d5c) and 1.1 (commit 9f2a1ae) stay signed off as they were, with both defects; the sections
 below give their figures and how to build them.
@@ -28,8 +37,9 @@ commit 87811dd mends the two defects above, each shown by a test that fails on t
 
 ## Targets
 
-The current layouts, from `make signoff` and `make signoff LANES=12` in the working build with the flow of commit
-f3c9b83 (RTL 87811dd), except where the last column names another. Setup is at SS (0.63 V, 100 C) with 5% OCV and
+Release 1.2, from `make signoff` and `make signoff LANES=12` in the working build with the flow of commit
+f3c9b83 (RTL 87811dd), except where the last column names another; the release runs from fresh clones gave the same
+finished DEFs and the same `signoff` figures. Setup is at SS (0.63 V, 100 C) with 5% OCV and
 28 ps of uncertainty, hold at FF, both in the `func` and the `shift` mode. A figure marked *estimate* rests on the
 SRAM's one typical view (0.7 V, 25 C, read at every corner with twice the derate) or on the 2 mW assumed for each
 SRAM; every other figure is measured on the routed layout with its extracted parasitics.
@@ -91,7 +101,6 @@ section Capture clocks of the residual).
 
 Open or not checked, with the reason:
 
-- Not a release: see the release runs named above.
 - Setup at six lanes is +3.5 ps, the smallest margin the block has had at sign-off (release 1.0 had +13.0 ps).
   The residual's top bit is bound by its capture clock, which the clock insertion limit stops from coming later.
 - A read in the first cycle after a fabric reset that abandoned a counter read at the first edge of its data phase
@@ -102,7 +111,8 @@ Open or not checked, with the reason:
   finished one.
 - In the working build's `make signoff` the six-lane four-state check failed on the finished netlist, because
   xcheck.py did not find instance names written on one line with their pins; after the fix (commit f3c9b83)
-  `make own-xcheck` passed on the same build, and the twelve-lane `make signoff` ran with the fix.
+  `make own-xcheck` passed on the same build, and the twelve-lane `make signoff` and both release runs ran with the
+  fix and passed it.
 - doc/integration.rst's figures (timing of each interface, power, views) are those of the release 1.0 and 1.1
   runs named there, not of these layouts; the pins, outline, ports, budgets and constraints are unchanged.
 - The caveats of releases 1.0 and 1.1 stand: the SRAM's one typical view, the DRC deck's sample of windows, the
@@ -195,9 +205,9 @@ LANES=12` under build/flow/lanes12/views/, and its integration notes are doc/int
 at LANES = 12. Commits after 9f2a1ae add records, documents and the project's own scripts, and change no flow stage; one makes
 the own clock check log the report it reads.
 
-## Release 1.2, candidate (not released)
+## Candidate of commit 346a9a7 (not released)
 
-Commit 346a9a7 was the candidate for release 1.2: both layouts with spare cells (bases of commit 37c2840), and the
+Commit 346a9a7 was the first candidate for release 1.2: both layouts with spare cells (bases of commit 37c2840), and the
 identification register `ID` added to them as a metal-only change on spare gates, routed on M2 to M5 and V1 to V4.
 Its runs from fresh clones gave SIGNOFF PASS at both lane counts, with `[frozen]` holding the base layers, pins,
 outline, M6, M7, V5 and V6 (runs/signoff-runs.rst, section Release 1.2 runs; runs/id-change.rst). It was not
@@ -286,7 +296,7 @@ database, runs `signoff run --early` on it and holds it to the floorplan and sca
 derivative's lock, design and bench checks and takes the derivative through the same stages and checks. It took
 18 minutes on a clean clone at commit 5767cab, 24 at df5b06a with a routing run sharing the machine, 14 at
 7d9b1b3 beside a detailed route, 20 at ed56595 beside the release runs, 16
-at 010afd5, 46 at 346a9a7 beside the release 1.2 candidate's runs, on a slower machine, and 65 at a0ade20 beside
+at 010afd5, 46 at 346a9a7 beside that candidate's runs, on a slower machine, and 65 at a0ade20 beside
 two detailed routes, on a 15-core machine with a load near 19. Routing, extraction and the whole `signoff` run take about two
 hours a configuration, so they run under `make signoff` and `make signoff LANES=12` and not in CI, and the
 derivative's coverage and mutants, which need only the sources, run in its whole `signoff` run.
