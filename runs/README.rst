@@ -75,8 +75,10 @@ mended RTL                  6      place      -262.1    -7.49     -2.4       -- 
 mended RTL, no delays       6      cts        -39.4     -0.13     13.6       --        --     --
 mended RTL                  6      cts        -22.5     -0.05     13.6       --        --     11,248
 mended RTL                  6      route      -30.3     -0.17     11.0       0         0      11,332
+mended RTL, cell swaps      6      eco        -3.1      -0.003    6.5        0         --     11,332
 mended RTL                  6      eco        3.5       0.0       6.5        0         --     11,332
 mended RTL                  12     place      -209.1    -10.4     -3.9       --        --     12,134
+mended RTL, five delays     12     cts        -19.0     -0.07     13.9       --        --     --
 mended RTL                  12     cts        -17.0     -0.05     13.9       --        --     12,726
 mended RTL                  12     route      -19.5     -0.15     13.1       0         0      12,823
 mended RTL                  12     eco        9.1       0.0       7.9        0         --     12,823
@@ -104,7 +106,9 @@ was added, moved or resized.
 The "mended RTL" rows are the layouts of commit 87811dd's RTL, built from synthesis in the working build with the
 flow of commits a0ade20 to f3c9b83 (handshake-mend.rst): the six-lane tree stage once without and then with the
 delay cells of closure.rst, section Capture clocks of the residual, and the repair stage's register swaps of commit
-a66614d; the derivative with ``y_result[40]`` delayed as well. The release 1.2 runs, ``make signoff`` and ``make signoff LANES=12``
+a66614d. "cell swaps" is the six-lane repair stage before that commit, which swapped five combinational cells and
+left -3.1 ps; "five delays" is the derivative's tree stage with only its earlier five delay cells, whose run was
+stopped at the start of routing, and the row below it has ``y_result[40]`` delayed as well. The release 1.2 runs, ``make signoff`` and ``make signoff LANES=12``
 from fresh clones of commit f3c9b83, gave the same finished DEFs byte for byte (signoff-runs.rst, section Layouts
 of the mended RTL), so their stage figures are these rows.
 
