@@ -15,8 +15,7 @@ module ahb_slave
   output logic        hresp,
 
   output logic        ctrl_enable,
-  input  logic        main_reset_flag,
-  output logic        main_reset_seen,
+  input  logic        main_running,
 
   output logic        snapshot_request,
   input  logic        snapshot_ack,
@@ -39,6 +38,7 @@ module ahb_slave
   localparam logic [1:0] SAMPLES_SELECT = 2'd2;
 
   logic        ack_seen;
+  logic        running_seen;
   logic        main_in_reset;
 
   logic        transfer;
@@ -70,11 +70,13 @@ module ahb_slave
     .q   (ack_seen)
   );
 
-  sync_2ff u_notice_sync (
+  sync_2ff u_running_sync (
     .clk (hclk),
-    .d   (main_reset_flag),
-    .q   (main_in_reset)
+    .d   (main_running),
+    .q   (running_seen)
   );
+
+  assign main_in_reset = !running_seen;
 
   // address phase decode
   assign transfer = hsel && htrans[1] && hready;
@@ -86,7 +88,7 @@ module ahb_slave
   assign start_read = transfer && legal && counter_read && !main_in_reset;
   assign instant_read = transfer && legal && counter_read && main_in_reset;
   assign identify = transfer && legal && id_read;
-  assign complete = waiting && ((own_request && ack_seen) || main_in_reset);
+  assign complete = waiting && (own_request ? ack_seen : main_in_reset);
   assign error_first = hresp && !hreadyout;
 
   // data phase
@@ -133,13 +135,13 @@ module ahb_slave
   end
 
   // four-phase snapshot handshake
-  // A request stays high until its own acknowledge arrives or the main domain is seen in reset. A fabric reset
-  // abandons the read but leaves its handshake to end. A read raises a request of its own only once the previous
-  // request and its acknowledge have both fallen, and completes on that acknowledge with the copy made for it. A
-  // read completes at once when the main domain is seen in reset; its request then falls, and the main side, which
-  // answers no request until the fabric side has answered its reset notice, cannot acknowledge it late.
-  assign raise_request = hresetn && (start_read || waiting) && !main_in_reset && !own_request && !snapshot_request
-                      && !ack_seen;
+  // A request stays high until its own acknowledge arrives, and the main domain answers every request, in reset too.
+  // A read that has raised a request (own_request) completes on its acknowledge alone, and one that is still waiting
+  // for the previous handshake to end completes at once when the main domain is seen in reset. A fabric reset abandons
+  // the read but leaves its handshake to end. A read raises a request of its own only once the previous request and
+  // its acknowledge have both fallen, so it takes data only from a copy made for it. The request has no reset: from
+  // any start the handshake ends by itself within one round trip.
+  assign raise_request = hresetn && (start_read || (waiting && !main_in_reset)) && !own_request && !snapshot_request && !ack_seen;
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
@@ -160,12 +162,7 @@ module ahb_slave
   end
 
   always_ff @(posedge hclk) begin
-    snapshot_request <= !main_in_reset && (raise_request || (snapshot_request && !ack_seen));
-  end
-
-  // answer to the main reset notice: the request is low and stays low while the notice is seen
-  always_ff @(posedge hclk) begin
-    main_reset_seen <= hresetn && main_in_reset && !snapshot_request;
+    snapshot_request <= raise_request || (snapshot_request && !ack_seen);
   end
 
   // read data
@@ -184,7 +181,7 @@ module ahb_slave
       read_data <= ID_WORD;
     end else if (instant_read) begin
       read_data <= {27'd0, haddr[3:2] == STATUS_SELECT, 4'd0};
-    end else if (complete && !(own_request && ack_seen)) begin
+    end else if (complete && !own_request) begin
       read_data <= {27'd0, read_select == STATUS_SELECT, 4'd0};
     end else if (complete) begin
       read_data <= snapshot_word;
@@ -194,9 +191,7 @@ module ahb_slave
   assign hrdata = read_ctrl ? {31'd0, ctrl_enable} : read_data;
 
   no_early_request: assert property (@(posedge hclk) !(snapshot_request && !$past(snapshot_request) && $past(ack_seen)));
-  request_held_until_ack: assert property (@(posedge hclk) !(!snapshot_request && $past(snapshot_request) && !$past(ack_seen)
-                                                              && !$past(main_in_reset)));
-  answer_with_request_low: assert property (@(posedge hclk) !(main_reset_seen && $past(snapshot_request)));
+  request_held_until_ack: assert property (@(posedge hclk) !(!snapshot_request && $past(snapshot_request) && !$past(ack_seen)));
   data_on_own_ack: assert property (@(posedge hclk) disable iff (!hresetn) !(complete && own_request && !snapshot_request));
   stretch_while_waiting: assert property (@(posedge hclk) disable iff (!hresetn) !(waiting && (hreadyout || hresp)));
 

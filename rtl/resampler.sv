@@ -38,8 +38,7 @@ module resampler
   output logic [7:0]   scan_out
 );
 
-  logic                             main_reset_flag;
-  logic                             main_reset_seen;
+  logic                             main_running;
   logic                             reset;
   logic                             port_hold;
   logic                             ctrl_enable;
@@ -92,6 +91,7 @@ module resampler
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_mode (scan_mode),
+    .running   (main_running),
     .reset     (reset),
     .port_hold (port_hold)
   );
@@ -215,8 +215,6 @@ module resampler
     .fill_active      (fill_active),
     .tile_valid       (tile_valid),
     .beat_count       (beat_count),
-    .main_reset_flag  (main_reset_flag),
-    .main_reset_seen  (main_reset_seen),
     .snapshot_request (snapshot_request),
     .snapshot_ack     (snapshot_ack),
     .snapshot_flags   (snapshot_flags),
@@ -239,8 +237,7 @@ module resampler
     .hreadyout        (hreadyout),
     .hresp            (hresp),
     .ctrl_enable      (ctrl_enable),
-    .main_reset_flag  (main_reset_flag),
-    .main_reset_seen  (main_reset_seen),
+    .main_running     (main_running),
     .snapshot_request (snapshot_request),
     .snapshot_ack     (snapshot_ack),
     .snapshot_flags   (snapshot_flags),

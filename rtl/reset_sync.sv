@@ -2,6 +2,7 @@ module reset_sync (
   input  logic clk,
   input  logic rst_n,
   input  logic scan_mode,
+  output logic running,
   output logic reset,
   output logic port_hold
 );
@@ -18,6 +19,8 @@ module reset_sync (
     stage_third <= stage_second;
     stage_fourth <= stage_third;
   end
+
+  assign running = stage_third;
 
   assign reset = !stage_third && !scan_mode;
 

@@ -37,13 +37,13 @@ reason = "four-phase snapshot handshake, each direction through a two-flop synch
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*main_reset_flag_reg", "*main_reset_seen_reg"]
-reason = "four-phase main reset notice, each direction through a two-flop synchroniser"
+from = ["*main_running_reg"]
+reason = "the main domain's reset state, a level, crosses to hclk through a two-flop synchroniser"
 
 [[crossing]]
 scheme = "qualified"
 from = ["*snapshot_flags*", "*snapshot_beat*", "*snapshot_samples*", "*snapshot_stalls*"]
-reason = "the main side copies the snapshot only at the clk edge where its acknowledge rises and holds it until it has seen the request fall; the fabric side loads it only on the synchronised acknowledge of a request the read raised itself. A request falls before its acknowledge only when the fabric side sees the main reset notice, and the main side copies and acknowledges nothing from its reset until the fabric side has answered that notice with the request low"
+reason = "the main side copies the snapshot only at the clk edge where its acknowledge rises and holds it until it has seen the request fall; the fabric side loads it only on the synchronised acknowledge of a request the read raised itself, which no reset lowers before that acknowledge"
 
 # unused and constant ports
 [[allow]]

@@ -5,7 +5,12 @@ WORK ?= $(OUT)/$(notdir $(patsubst %/,%,$(dir $(NETLIST))))
 BROKEN_NETLIST ?= $(ROOT)/build/flow/synth/resampler.v
 BROKEN_FLOP ?= stage_valid[0]_reg
 
-XCHECK = python3 xcheck.py
+# The snapshot handshake has no reset: the request stays high until its acknowledge, and from any start the
+# request, the acknowledge and their synchronisers settle within one round trip. They start at random known values.
+START_KNOWN ?= snapshot_request_reg u_ahb.u_ack_sync.stage_meta_reg u_ahb.ack_seen_reg \
+  u_counters.u_request_sync.stage_meta_reg u_counters.request_seen_reg snapshot_ack_reg
+
+XCHECK = python3 xcheck.py --start-known $(START_KNOWN)
 
 .PHONY: all check broken
 

@@ -1,5 +1,6 @@
 import argparse
 import os
+import random
 import re
 import subprocess
 import sys
@@ -83,6 +84,9 @@ parser.add_argument("--work", required=True, help="folder for the models, the ne
 parser.add_argument("--drop-reset", metavar="FLOP", default=None,
                     help="remove the reset term at the D pin of this flop instance")
 parser.add_argument("--reset-net", default="reset", help="net name of the active-high logic reset")
+parser.add_argument("--start-known", metavar="FLOP", nargs="*", default=[],
+                    help="flops with no reset that start at a known value, each a random 0 or 1 from --seed")
+parser.add_argument("--seed", type=int, default=1, help="seed of the start values of --start-known")
 arguments = parser.parse_args()
 
 os.makedirs(arguments.work, exist_ok=True)
@@ -106,10 +110,44 @@ models = os.path.join(arguments.work, "cell_models.v")
 run([sys.executable, os.path.join(scan_tests, "cell_models.py"), netlist, models],
     os.path.join(arguments.work, "cell_models.log"))
 
+# Flops that have no reset by design, such as a handshake that ends by itself from any start, would stay unknown
+# in a four-state simulation although every start is one of 0 and 1. Each named flop takes a random known value,
+# written into its model's state once both resets are low; a name that is not a flop of the netlist fails the run.
+start = os.path.join(arguments.work, "xcheck_start.v")
+with open(models) as source:
+    model_text = source.read()
+state_names = {}
+for name, body in re.findall(r"^module (\w+) \((.*?)^endmodule", model_text, re.M | re.S):
+    state = re.search(r"^  reg (\w+);", body, re.M)
+    if state:
+        state_names[name] = state.group(1)
+cell_of = {}
+with open(netlist) as source:
+    for line in source:
+        found = re.match(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(", line)
+        if found:
+            cell_of[found.group(2).lstrip("\\")] = found.group(1)
+generator = random.Random(arguments.seed)
+assignments = []
+for flop in arguments.start_known:
+    cell = cell_of.get(flop)
+    if cell is None:
+        fail(f"--start-known: no instance {flop} in {netlist}")
+    if cell not in state_names:
+        fail(f"--start-known: {flop} is a {cell}, which has no state")
+    value = generator.randint(0, 1)
+    reference = f"\\{flop} " if not re.fullmatch(r"\w+", flop) else flop
+    assignments.append(f"    xcheck_tb.dut.{reference}.{state_names[cell]} = 1'b{value};")
+    print(f"xcheck: {flop} starts at {value}")
+with open(start, "w") as out:
+    out.write("module xcheck_start;\n  initial begin\n"
+              "    wait (xcheck_tb.hresetn === 1'b0 && xcheck_tb.rst_n === 1'b0);\n"
+              + "\n".join(assignments) + "\n  end\nendmodule\n")
+
 # simulation
 simulation = os.path.join(arguments.work, "xcheck.vvp")
-run(["iverilog", "-g2012", "-o", simulation, "-s", "xcheck_tb", models,
-     os.path.join(scan_tests, "fakeram7_256x32.v"), netlist, os.path.join(here, "xcheck_tb.sv")],
+run(["iverilog", "-g2012", "-o", simulation, "-s", "xcheck_tb", "-s", "xcheck_start", models,
+     os.path.join(scan_tests, "fakeram7_256x32.v"), netlist, os.path.join(here, "xcheck_tb.sv"), start],
     os.path.join(arguments.work, "compile.log"))
 log = os.path.join(arguments.work, "simulation.log")
 run(["vvp", "-n", simulation], log)
