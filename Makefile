@@ -4,7 +4,7 @@ SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -ec
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan pdn scan place cts route eco finish picture paths path-budget synth-paths eco-route-check place-paths place-congestion spare-checks spare-trial spare-trial-signoff ci ci-place signoff clean FORCE
-.PHONY: own-checks own-scan own-xcheck own-floorplan own-clock own-vt
+.PHONY: own-checks own-scan own-xcheck own-floorplan own-clock own-vt formal
 
 export TMPDIR = /tmp
 
@@ -355,6 +355,7 @@ $(PATH_TABLES:%=$(PATHS)/%.rst): $(PATHS)/%.rst: scripts/worst_paths.tcl FORCE |
 # through placement, each placed block held to its constraints, taps and floorplan.
 ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/ci/function
+	$(MAKE) formal
 	$(MAKE) ci-place
 	signoff run signoff/$(DESIGN)_lanes12.toml --only lock,design,bench --out build/ci/function_lanes12
 	$(MAKE) ci-place LANES=12
@@ -366,6 +367,11 @@ ci-place: place
 	$(call run_logged,IN_DB=$(BUILD)/place/$(DESIGN).odb $(OPENROAD) flow/check_place.tcl,build/ci/check_place$(SUFFIX).log)
 	signoff run signoff/$(CONFIG).toml --early $(BUILD)/place/$(DESIGN).odb --out build/ci/early$(SUFFIX)
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(FLOORPLAN_CONFIG) $(BUILD)/place/$(DESIGN).odb
+
+# The snapshot handshake's formal check: the bounded check of a read's own copy at any ratio of the clocks and
+# any timing of either reset, its cover statements, and the known defects that it must catch (tests/formal).
+formal:
+	$(MAKE) -C tests/formal all OUT=$(CURDIR)/build/formal
 
 # sign-off
 # signoff judges the layout, and the project's own checks judge what it leaves out: the scan shift, the
