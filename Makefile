@@ -4,7 +4,7 @@ SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -ec
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan pdn scan place cts route eco finish picture paths path-budget synth-paths eco-route-check place-paths place-congestion spare-checks spare-trial spare-trial-signoff ci ci-place signoff clean FORCE
-.PHONY: own-checks own-scan own-xcheck own-floorplan own-clock own-vt formal
+.PHONY: own-checks own-scan own-xcheck own-xcheck-unknown own-floorplan own-clock own-vt formal
 
 export TMPDIR = /tmp
 
@@ -389,15 +389,20 @@ signoff: finish
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
-own-checks: own-scan own-xcheck own-floorplan own-clock own-vt
+own-checks: own-scan own-xcheck own-xcheck-unknown own-floorplan own-clock own-vt
 
 own-scan:
 	@$(call own_check,$(MAKE) -C tests/scan ODB=$(FINAL_DB) CHAINS=$(CURDIR)/$(BUILD)/cts/scan_chains.txt WORK=$(CURDIR)/$(OWN)/scan,scan)
 
 # The four-state simulation runs on the synthesised and on the finished netlist, and its bad input (a flop without
-# its reset) is made from the synthesised one, whose register names keep their modules.
+# its reset) is made from the synthesised one, whose register names keep their modules. own-xcheck starts the six
+# flops of the snapshot handshake, which have no reset, at random known values; own-xcheck-unknown is the
+# requirement's run, with every flop unknown at the start, and fails on this RTL (a listed miss, README).
 own-xcheck: $(DONE)/$(DESIGN).v
 	@$(call own_check,$(MAKE) -C tests/xcheck check NETLIST=$(CURDIR)/$(DONE_SYNTH) OUT=$(CURDIR)/$(OWN)/xcheck && $(MAKE) -C tests/xcheck check broken NETLIST=$(CURDIR)/$(DONE)/$(DESIGN).v BROKEN_NETLIST=$(CURDIR)/$(DONE_SYNTH) $(if $(XCHECK_BROKEN_FLOP),BROKEN_FLOP='$(XCHECK_BROKEN_FLOP)') OUT=$(CURDIR)/$(OWN)/xcheck,xcheck)
+
+own-xcheck-unknown: $(DONE_SYNTH)
+	@$(call own_check,$(MAKE) -C tests/xcheck check-unknown NETLIST=$(CURDIR)/$(DONE_SYNTH) OUT=$(CURDIR)/$(OWN)/xcheck,xcheck-unknown)
 
 # the finished netlist, fillers and taps included
 $(DONE)/$(DESIGN).v: $(DONE)/$(DESIGN).odb tests/scan/netlist.tcl

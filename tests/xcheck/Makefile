@@ -5,19 +5,24 @@ WORK ?= $(OUT)/$(notdir $(patsubst %/,%,$(dir $(NETLIST))))
 BROKEN_NETLIST ?= $(ROOT)/build/flow/synth/resampler.v
 BROKEN_FLOP ?= stage_valid[0]_reg
 
-# The snapshot handshake has no reset: the request stays high until its acknowledge, and from any start the
-# request, the acknowledge and their synchronisers settle within one round trip. They start at random known values.
+# The requirement's four-state check starts every flop unknown (check-unknown). The snapshot handshake's request,
+# acknowledge and their synchronisers have no reset, so from an unknown start they stay unknown, and hreadyout and
+# hresp are unknown from the first counter read: that run fails, a listed miss. The run of target check starts those
+# six flops at random known values once both resets are low, and so shows only that nothing else stays unknown.
 START_KNOWN ?= snapshot_request_reg u_ahb.u_ack_sync.stage_meta_reg u_ahb.ack_seen_reg \
   u_counters.u_request_sync.stage_meta_reg u_counters.request_seen_reg snapshot_ack_reg
 
 XCHECK = python3 xcheck.py --start-known $(START_KNOWN)
 
-.PHONY: all check broken
+.PHONY: all check check-unknown broken
 
 all: check broken
 
 check:
 	$(XCHECK) --netlist $(NETLIST) --work $(WORK)
+
+check-unknown:
+	python3 xcheck.py --netlist $(NETLIST) --work $(WORK)-unknown
 
 # the same run with the reset of the MAC array's first valid flag removed must fail
 # The flop is named by its instance alone, as it stands in the mac_array module of the netlist.
