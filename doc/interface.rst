@@ -518,11 +518,12 @@ they stand before that edge, so a counter copy includes the cycles that end
 at least two edges before the copy edge. The number of wait states depends
 on the phase and the ratio of the two clocks. The crossings work at any
 ratio, and the counts below are for the specified periods. At the specified
-periods (943 ps and 2.5 ns) a read has three or four wait states when no
-other snapshot read has ended in the six ``hclk`` cycles before its address
-phase, and at most seven otherwise, except that a read in the first cycle
-after a fabric reset that abandoned a read at the first edge of its data
-phase can have eight. Bit 4 of STATUS comes to ``hclk`` through its own
+periods (943 ps and 2.5 ns) a read has three or four wait states when, in its
+address phase and the six ``hclk`` cycles before it, no other snapshot read
+has completed or been abandoned and ``hresetn`` has not risen. Otherwise it
+has at most seven, or eight if its address phase is at the first edge that
+samples ``hresetn`` high after a fabric reset that abandoned a snapshot
+read. Bit 4 of STATUS comes to ``hclk`` through its own
 two-flop synchroniser and is not part of the snapshot: it follows the third
 stage of the reset synchroniser, so it rises and falls at the second or
 third ``hclk`` edge after edge 3 of the assertion and of the release.
