@@ -752,8 +752,10 @@ modes at the slow and fast corners, the layout, the power grid and static IR
 drop, DRC and LVS. Scripts of the project add a scan shift simulation
 through all eight chains, a four-state simulation in Icarus in which no control
 output is unknown after reset, the clock insertion and skew over registers
-and SRAM clock pins, and a check of the placed design against the floorplan
-and scan targets. The run records give what has been run and its figures,
+and SRAM clock pins, a check of the placed design against the floorplan
+and scan targets, and a formal proof that a counter read returns the copy
+made for its own request at any ratio of the clocks and any timing of either
+reset. The run records give what has been run and its figures,
 and *Design review* names the run that covers each finding.
 
 RTL freeze

@@ -13,14 +13,20 @@ The current layouts mend two defects of the RTL that releases 1.0 and 1.1 and th
 for an earlier read, and the request waiting at the end of the first tile after a main reset was taken one cycle
 late. Both configurations were laid out again from the mended RTL (commit 87811dd), at every layer, with the spare
 cells and the identification register `ID`. In the working build, `make signoff` and `make signoff LANES=12`
-gave SIGNOFF PASS (29 checks each) and every own check passed (the six-lane four-state check after a fix of its
-name matching, below), and `make views` passed.
+gave SIGNOFF PASS (29 checks each) and every own check then in the tree passed (the six-lane four-state check after
+a fix of its name matching, below), and `make views` passed.
+
+The four-state requirement is **not met** (Targets): the snapshot handshake's request, acknowledge and their
+synchronisers have no reset, so a four-state simulation from an unknown start leaves `hreadyout` unknown from the
+first counter read. The four-state check of release 1.2 started those six flops at known values, so it did not show
+what the requirement asks; the requirement's run is back among the own checks and fails. No RTL was found that gives
+them a known start and keeps a read's own copy after either reset at any ratio of the clocks (runs/four-state.rst).
 
 These layouts are **release 1.2**, commit f3c9b83 (RTL 87811dd). Its release runs were made from two fresh clones
 of that commit with an empty build folder and an empty HOME, side by side at eight threads each
 (runs/signoff-runs.rst, section Layouts of the mended RTL): in each, `make signoff` (`make signoff LANES=12`) gave
-SIGNOFF PASS with 29 checks and every own check passed, with a finished DEF equal byte for byte to the working
-build's; `make views` (`make views LANES=12`) passed 105 of 105 view checks; and `signoff run ... --release` on
+SIGNOFF PASS with 29 checks and every own check then in the tree passed (the four-state one with the six flops
+started known), with a finished DEF equal byte for byte to the working build's; `make views` (`make views LANES=12`) passed 105 of 105 view checks; and `signoff run ... --release` on
 that build gave SIGNOFF PASS (at twelve lanes on its second run: the first stopped in the mutants check on
 "Text file busy" from one of its own bench scripts, with no mutant judged). signoff/pending is empty and tb/pending does not exist. `.ci/run` passed in a fresh
 clone of commit a0ade20 with an empty HOME (65 minutes); the commits after it change the repair stage on the routed
@@ -33,7 +39,9 @@ below give their figures and how to build them.
 The RTL was frozen at commit 9459acf. One change has been made since, in commit 6ea5d41, for a setup miss of the
 routed block: the weight generator adds the parts of the centre tap's residual in one sum (runs/closure.rst).
 From there an RTL change needs a reason from a report, a review or a failing test, given in its commit message;
-commit 87811dd mends the two defects above, each shown by a test that fails on the RTL before it.
+commit 87811dd mends the two defects above, each shown by a test that fails on the RTL before it. A formal proof
+(tests/formal, `make formal`) shows on that RTL that a read returns only the copy made for its own request, at any
+ratio of the clocks and any timing of either reset, from a start with every flop at zero.
 
 ## Targets
 
@@ -59,6 +67,8 @@ SRAM; every other figure is measured on the routed layout with its extracted par
 | Clock insertion and skew, `hclk` | 350 ps, 80 ps | 95.6 ps, 3.9 ps | met | same |
 | SLVT share | at most 35% of cells | 4.6% (2,636 of 57,216) | met | scripts/check_vt.py |
 | Scan | at most eight balanced chains | 8 chains of 921 to 922 flops, one lockup latch; the 92 spare flops on no chain; shift simulation passes | met | tests/scan |
+| Four-state simulation after reset | no control output unknown after reset, every flop unknown at the start (Icarus) | `hreadyout` unknown from the first counter read (99.5 ns) and `hresp` from 102 ns to the end of the run, 9,160 errors; with the six flops of the snapshot handshake started at random known values once both resets are low, no control output unknown | **not met** | own-xcheck-unknown on the synthesised netlist at commit 5375da5; own-xcheck |
+| A read returns the copy made for its own request | after either reset, at any ratio of the clocks | proof (abc pdr, 57 s) from a start with every flop at zero, both clocks and resets free; two known defects put back each fail it | met | `make formal` at commit 756f96b |
 | Routing | no overflow, no router markers | 0 overflow (15.8% of resources); 13,976 markers after the first pass, 0 at the end | met | route stage, `signoff` routing |
 | DRC, LVS, equivalence, rtl, crossings, gatesim | clean | DRC 3 of 3 (44 of 216 windows), LVS 7 of 7, equiv 6 of 6, rtl 7 of 7 (83 of 7,605 registers' next states on 64 random runs of 20,000 cycles rather than a proof), crossings 7 of 7, gatesim 24 of 24 | met | `signoff` |
 | Slew, capacitance and port buffers | Liberty limits | 13 of 13; worst slew 0.288 ns of 0.32 | met | `signoff` electrical |
@@ -83,6 +93,7 @@ SRAM; every other figure is measured on the routed layout with its extracted par
 | Clock insertion and skew, `hclk` | 350 ps, 80 ps | 95.8 ps, 4.0 ps | met | same |
 | SLVT share | at most 35% of cells | 4.5% (3,083 of 68,203) | met | scripts/check_vt.py |
 | Scan | eight balanced chains | 8 chains of 1,014 flops, one lockup latch; the 96 spare flops on no chain; shift simulation passes | met | tests/scan |
+| Four-state simulation after reset | as at six lanes | as at six lanes: `hreadyout` unknown from 99.5 ns, 9,160 errors; passes with the six handshake flops started known | **not met** | own-xcheck-unknown at commit 5375da5; own-xcheck |
 | Routing | no overflow, no router markers | 0 overflow (17.1% of resources); 16,673 markers after the first pass, 0 at the end | met | route stage, `signoff` routing |
 | DRC, LVS, equivalence, rtl, crossings, gatesim | clean | DRC 3 of 3 (50 of 247 windows), LVS 7 of 7, equiv 6 of 6, rtl 7 of 7 (81 of 8,377 registers' next states on random cycles), crossings 7 of 7, gatesim 24 of 24 | met | `signoff` |
 | Slew, capacitance and port buffers | Liberty limits | 13 of 13; worst slew 0.287 ns of 0.32 | met | `signoff` electrical |
@@ -103,12 +114,18 @@ Open or not checked, with the reason:
 
 - Setup at six lanes is +3.5 ps, the smallest margin the block has had at sign-off (release 1.0 had +13.0 ps).
   The residual's top bit is bound by its capture clock, which the clock insertion limit stops from coming later.
-- A read in the first cycle after a fabric reset that abandoned a counter read at the first edge of its data phase
-  can have eight wait states (*Resampler interface*, section Access rules); every other case measured stays within
-  seven.
-- The snapshot handshake's request has no reset, so the four-state check after reset (tests/xcheck) starts its six
-  flops at random known values once both resets are low; five seeds pass on the synthesised netlist, one on the
-  finished one.
+- The four-state requirement is not met at either lane count (Targets). The snapshot request, the acknowledge and
+  their two-flop synchronisers form a loop with no reset: in silicon every flop starts at 0 or 1 and the loop drains
+  within one round trip, but a four-state simulation from an unknown start keeps it unknown, and with it
+  `hreadyout` and `hresp` from the first counter read (the run checks control outputs only, not `hrdata`). A reset
+  on any flop of the loop lets a reset lower a request or an acknowledge in mid-handshake, which is the stale copy
+  that 87811dd mended; the designs with a reset notice that were tried each fail the formal check
+  (runs/four-state.rst). own-xcheck-unknown, the requirement's run, fails; own-xcheck
+  starts the six flops at random known values and so shows only that nothing else stays unknown (five seeds pass
+  on the synthesised netlist, one on the finished one). `make signoff` therefore ends with an own check failing.
+- The formal proof starts from every flop at zero, not from every start; a read in the first cycles after a
+  power-up whose resets were too short to let the handshake drain is not covered by it, and the wait states of
+  such a read were not measured.
 - In the working build's `make signoff` the six-lane four-state check failed on the finished netlist, because
   xcheck.py did not find instance names written on one line with their pins; after the fix (commit f3c9b83)
   `make own-xcheck` passed on the same build, and the twelve-lane `make signoff` and both release runs ran with the
@@ -280,6 +297,7 @@ The project needs these installed tools:
 
 - `signoff`, the sign-off command, which is the project's sign-off; only its verdict SIGNOFF PASS counts as signed off
 - OpenROAD and OpenSTA, Yosys with `read_slang`, Verilator, Icarus Verilog and KLayout
+- SymbiYosys (`sby`) with the Yices solver (`yices-smt2`) and ABC, for the formal check of the snapshot handshake
 - OpenROAD-flow-scripts with its asap7 platform in `$FLOW_HOME` (Liberty, LEF, GDS and the KLayout layer map are
   read from there at run time)
 - Python 3
@@ -290,7 +308,8 @@ The test command, which CI runs through .ci/run:
 
     make ci
 
-It runs the release's testbench, coverage and mutants under `signoff`, takes the release through synthesis,
+It runs the release's testbench, coverage and mutants under `signoff` and the formal check of the snapshot
+handshake (`make formal`, about a minute), takes the release through synthesis,
 floorplan, power grid, scan insertion and placement, checks constraints, macros and supplies on the placed
 database, runs `signoff run --early` on it and holds it to the floorplan and scan targets. It then runs the
 derivative's lock, design and bench checks and takes the derivative through the same stages and checks. It took
@@ -321,11 +340,14 @@ eco-route-check` routes one change (a delay cell at a register's clock pin) on t
 flow/eco_route.tcl and compares every other net's wiring before and after it (scripts/wire_compare.py).
 `make signoff` rebuilds the layout, runs `signoff run signoff/resampler.toml`, and then the project's own checks
 of what `signoff` does not measure, each logged under build/signoff/own/: the scan shift simulation of the
-finished block (tests/scan), the four-state simulation after reset (tests/xcheck, on the synthesised and on the
-finished netlist, with the six flops of the snapshot handshake, which have no reset, started at random known
-values once both resets are low), the floorplan, pin and chain targets (scripts/check_floorplan.py), clock insertion and skew
+finished block (tests/scan), the four-state simulation after reset (tests/xcheck: own-xcheck on the synthesised
+and on the finished netlist, with the six flops of the snapshot handshake, which have no reset, started at random
+known values once both resets are low, and own-xcheck-unknown, the requirement's run from an unknown start on the
+synthesised netlist, which fails, a listed miss), the floorplan, pin and chain targets (scripts/check_floorplan.py), clock insertion and skew
 (flow/clock_report.tcl) and the SLVT share (scripts/check_vt.py). It fails if `signoff` fails or any own check
-does. `make -C tests/weight_generator` runs the weight generator against the model on every phase.
+does, so with the listed miss above it fails. `make formal` runs the proof that a counter read returns the copy made
+for its own request (tests/formal), its cover statements, and two mutants that put known defects back and must fail
+it. `make -C tests/weight_generator` runs the weight generator against the model on every phase.
 
 ## Contents
 
