@@ -551,6 +551,17 @@ software sets CTRL.enable, and the L1 sends a whole tile from beat 0. The
 block takes beats from edge 6 after ``rst_n`` is released, once it is
 enabled, and takes requests once beat 511 has been taken.
 
+The snapshot handshake of the counter reads has no reset: its request, its
+acknowledge and their two-flop synchronisers (``snapshot_request_reg``,
+``snapshot_ack_reg``, ``u_counters.u_request_sync.stage_meta_reg``,
+``u_counters.request_seen_reg``, ``u_ahb.u_ack_sync.stage_meta_reg`` and
+``u_ahb.ack_seen_reg`` in the hand-off netlist, escaped where the name holds
+a dot) settle within one round trip from any
+start. A four-state simulation that starts them unknown keeps them unknown,
+and ``hreadyout`` becomes unknown at the first read of STATUS, SAMPLES or
+STALLS. A simulation of the texture unit with this block's netlist should
+deposit 0 or 1 in these six flops once both resets are low.
+
 Supply and static drop
 ----------------------
 
