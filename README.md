@@ -121,8 +121,9 @@ Open or not checked, with the reason:
   on any flop of the loop lets a reset lower a request or an acknowledge in mid-handshake, which is the stale copy
   that 87811dd mended; the designs with a reset notice that were tried each fail the formal check
   (runs/four-state.rst). own-xcheck-unknown, the requirement's run, fails; own-xcheck
-  starts the six flops at random known values and so shows only that nothing else stays unknown (five seeds pass
-  on the synthesised netlist, one on the finished one). `make signoff` therefore ends with an own check failing.
+  starts the six flops at random known values and so shows only that nothing else stays unknown (seed 1 passes on
+  the synthesised and the finished netlists of both lane counts, seeds 2 to 5 on the six-lane synthesised netlist
+  and on both finished netlists). `make signoff` therefore ends with an own check failing.
 - The formal proof starts from every flop at zero, not from every start; a read in the first cycles after a
   power-up whose resets were too short to let the handshake drain is not covered by it, and the wait states of
   such a read were not measured.
