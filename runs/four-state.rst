@@ -57,6 +57,13 @@ third ``clk`` edge after it or later, with both clocks and both resets free.
    only once the answer had fallen, it failed at step 25: the answer to a notice cut short by the reset arrived after
    the next notice rose. Counting a notice only if its answer had been seen low while it was high failed at step 35,
    on answers to earlier notices arriving one after another.
+3. Fabric reset notice, raising no request until the answer has fallen again (not committed). The main side answers
+   whenever it sees the notice, whatever the request, and holds its acknowledge low meanwhile. With the notice forced
+   high through the reset, the check failed at step 31: a reset that came while the answer to the previous notice
+   was still high let the notice fall on that answer, the fabric side took the gap between two answers for the end
+   of the exchange, and a later answer closed the next notice before the main side had seen it. With the notice
+   raised only once the answer has fallen, and the main reset clearing the main side's view of the notice (which
+   gave the known start), it failed at step 30: main resets during one notice split it into several answers.
 
 Every flop of these loops that a reset sets is a place where one side changes a level that the other side may not
 see. To tell a late answer from a fresh one, the two sides need a count of rounds that survives either reset, and
