@@ -16,11 +16,7 @@ cells and the identification register `ID`. In the working build, `make signoff`
 gave SIGNOFF PASS (29 checks each) and every own check then in the tree passed (the six-lane four-state check after
 a fix of its name matching, below), and `make views` passed.
 
-The four-state requirement is **not met** (Targets): the snapshot handshake's request, acknowledge and their
-synchronisers have no reset, so a four-state simulation from an unknown start leaves `hreadyout` unknown from the
-first counter read. The four-state check of release 1.2 started those six flops at known values, so it did not show
-what the requirement asks; the requirement's run is back among the own checks and fails. No RTL was found that gives
-them a known start and keeps a read's own copy after either reset at any ratio of the clocks (runs/four-state.rst).
+The block does **not** meet the four-state requirement (Targets; the cause under Open or not checked).
 
 These layouts are **release 1.2**, commit f3c9b83 (RTL 87811dd). Its release runs were made from two fresh clones
 of that commit with an empty build folder and an empty HOME, side by side at eight threads each
