@@ -67,12 +67,13 @@ third ``clk`` edge after it or later, with both clocks and both resets free.
 
 The usual cure, in which each side's reset also clears the other side's flops of the crossing at the same moment,
 needs asynchronous resets, and the block has none: *Resampler specification* keeps every reset synchronous, because
-the ASAP7 scan flops have no asynchronous reset. Every flop of these loops that a reset sets is a place where one side
-changes a level that the other side may not see. To tell a late answer from a fresh one, the two sides need a count of rounds that survives either reset, and
-that count has no reset of its own. A reset that acts only when both resets have been low long enough for the loop
-to drain would change nothing in silicon and give a known start; by this record's estimate it needs both resets held
-together for about fourteen cycles of the slower clock at power-up, longer than the requirement's run holds them (16
-``clk`` cycles, 15 ns), so it would pass only with a longer reset in the check. It was not built.
+the ASAP7 scan flops have no asynchronous reset. Every flop of these loops that a reset sets is a place where one
+side changes a level that the other side may not see. To tell a late answer from a fresh one, the two sides need a
+count of rounds that survives either reset, and that count has no reset of its own. A reset that acts only when both
+resets have been low long enough for the loop to drain would change nothing in silicon and give a known start; by
+this record's estimate it needs both resets held together for about fourteen cycles of the slower clock at power-up,
+longer than the requirement's run holds them (16 ``clk`` cycles, 15 ns), so it would pass only with a longer reset
+in the check. It was not built.
 
 The RTL therefore stays that of 87811dd, the layouts of release 1.2 stand, and the requirement is listed as not met.
 
