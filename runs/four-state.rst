@@ -38,7 +38,7 @@ Each design below gives the loop a known start from the resets. Each was judged 
 section: a read that completes with a copy must hold the one copy made after it raised its request, taken at the
 third ``clk`` edge after it or later, with both clocks and both resets free.
 
-1. Main reset notice (commit 5003787, reverted by aa36aa5). A main reset raises a flag that the main side holds
+1. Main reset notice (commit 5003787, reverted by 8f0f208). A main reset raises a flag that the main side holds
    until the fabric side answers; while it is up the main side acknowledges nothing and copies nothing, and the
    fabric side lowers its request and completes a waiting read with the reset answer. A fabric reset held the
    answer low, which gave the loop a known start. The bench's 16 runs passed at both lane counts and the four-state
