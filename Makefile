@@ -368,8 +368,8 @@ ci-place: place
 	signoff run signoff/$(CONFIG).toml --early $(BUILD)/place/$(DESIGN).odb --out build/ci/early$(SUFFIX)
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(FLOORPLAN_CONFIG) $(BUILD)/place/$(DESIGN).odb
 
-# The snapshot handshake's formal check: the bounded check of a read's own copy at any ratio of the clocks and
-# any timing of either reset, its cover statements, and the known defects that it must catch (tests/formal).
+# The snapshot handshake's formal check: the proof of a read's own copy at any ratio of the clocks and any
+# timing of either reset, its cover statements, and the known defects that it must catch (tests/formal).
 formal:
 	$(MAKE) -C tests/formal all OUT=$(CURDIR)/build/formal
 

@@ -3,7 +3,8 @@
 prove: the unbounded proof of the assertions (the harness's and the RTL's own) by property-directed reachability;
 bmc: the bounded check to --depth steps; cover: the harness's cover statements must each be reached; mutant NAME: the
 proof on a copy of the RTL with one known defect put back and the RTL's own assertions taken out, in which the
-harness's own-copy assertions must fail. Every run writes its own sby file and folder under --work; anything but the expected result fails.
+harness's own-copy assertions must fail. Every run writes its own sby file and folder under --work; anything but
+the expected result fails.
 """
 import argparse
 import os
