@@ -24,7 +24,7 @@ of that commit with an empty build folder and an empty HOME, side by side at eig
 SIGNOFF PASS with 29 checks and every own check then in the tree passed (the four-state one with the six flops
 started known), with a finished DEF equal byte for byte to the working build's; `make views` (`make views LANES=12`) passed 105 of 105 view checks; and `signoff run ... --release` on
 that build gave SIGNOFF PASS (at twelve lanes on its second run: the first stopped in the mutants check on
-"Text file busy" from one of its own bench scripts, with no mutant judged). signoff/pending is empty and tb/pending does not exist. `.ci/run` passed in a fresh
+"Text file busy" from one of its own bench scripts, with no mutant judged). signoff/pending holds one row, the project's own four-state check from an unknown start, which fails (Targets), and tb/pending does not exist. `.ci/run` passed in a fresh
 clone of commit f48d1d5 with an empty HOME (22 minutes, with `make formal` in it); the commits after it change
 documents and records only.
 
