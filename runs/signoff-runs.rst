@@ -347,7 +347,9 @@ Run                         Verdict                              Setup (ps)    H
 ``make views LANES=12``     105 of 105                           --            --           --
 ==========================  ===================================  ============  ===========  ==========================
 
-``record`` passed 17 of 17 in both, so runs/signoff.csv was not written again. ``lock`` passed in both.
+``record`` passed 17 of 17 in both, so runs/signoff.csv was not written again. ``lock`` passed in both. The own
+checks in these runs and in the release runs below are those of commit f3c9b83, whose four-state run starts the six
+handshake flops known; the run from an unknown start was added later and fails (four-state.rst).
 
 Release runs: ``make signoff`` and ``make signoff LANES=12`` in two fresh clones of commit f3c9b83 with an empty
 build folder and an empty HOME, side by side at eight threads each. At both lane counts the synthesised netlist,

@@ -13,18 +13,19 @@ The current layouts mend two defects of the RTL that releases 1.0 and 1.1 and th
 for an earlier read, and the request waiting at the end of the first tile after a main reset was taken one cycle
 late. Both configurations were laid out again from the mended RTL (commit 87811dd), at every layer, with the spare
 cells and the identification register `ID`. In the working build, `make signoff` and `make signoff LANES=12`
-gave SIGNOFF PASS (29 checks each) and every own check then in the tree passed (the six-lane four-state check after
-a fix of its name matching, below), and `make views` passed.
+gave SIGNOFF PASS (29 checks each) and passed the own checks then in the tree, whose four-state run started the
+six handshake flops known (the six-lane one after a fix of its name matching, below), and `make views` passed.
 
-The block does **not** meet the four-state requirement (Targets; the cause under Open or not checked).
+Release 1.2 is not signed off: the four-state simulation from an unknown start (own-xcheck-unknown) fails at both
+lane counts (Targets; the cause under Open or not checked).
 
 These layouts are **release 1.2**, commit f3c9b83 (RTL 87811dd). Its release runs were made from two fresh clones
 of that commit with an empty build folder and an empty HOME, side by side at eight threads each
 (runs/signoff-runs.rst, section Layouts of the mended RTL): in each, `make signoff` (`make signoff LANES=12`) gave
-SIGNOFF PASS with 29 checks and every own check then in the tree passed (the four-state one with the six flops
-started known), with a finished DEF equal byte for byte to the working build's; `make views` (`make views LANES=12`) passed 105 of 105 view checks; and `signoff run ... --release` on
+SIGNOFF PASS with 29 checks and passed the own checks of that commit, whose four-state run starts the six
+handshake flops known, with a finished DEF equal byte for byte to the working build's; `make views` (`make views LANES=12`) passed 105 of 105 view checks; and `signoff run ... --release` on
 that build gave SIGNOFF PASS (at twelve lanes on its second run: the first stopped in the mutants check on
-"Text file busy" from one of its own bench scripts, with no mutant judged). signoff/pending holds one row, the project's own four-state check from an unknown start, which fails (Targets), and tb/pending does not exist. `.ci/run` passed in a fresh
+"Text file busy" from one of its own bench scripts, with no mutant judged). signoff/pending holds one row, under the project's key `xcheck-unknown`: its own four-state check from an unknown start, which fails (Targets), and tb/pending does not exist. `.ci/run` passed in a fresh
 clone of commit 3b59cfb with an empty HOME (20 minutes, with `make formal` in it); the commits after it change
 documents only.
 
@@ -291,7 +292,8 @@ Open or not checked, with the reason:
 
 The project needs these installed tools:
 
-- `signoff`, the sign-off command, which is the project's sign-off; only its verdict SIGNOFF PASS counts as signed off
+- `signoff`, the sign-off command, which is the project's sign-off; the design is signed off when `signoff` gives
+  SIGNOFF PASS and every own check passes
 - OpenROAD and OpenSTA, Yosys with `read_slang`, Verilator, Icarus Verilog and KLayout
 - SymbiYosys (`sby`) with the Yices solver (`yices-smt2`) and ABC, for the formal check of the snapshot handshake
 - OpenROAD-flow-scripts with its asap7 platform in `$FLOW_HOME` (Liberty, LEF, GDS and the KLayout layer map are
