@@ -26,8 +26,7 @@ SIGNOFF PASS with 29 checks and passed the own checks of that commit, whose four
 handshake flops known, with a finished DEF equal byte for byte to the working build's; `make views` (`make views LANES=12`) passed 105 of 105 view checks; and `signoff run ... --release` on
 that build gave SIGNOFF PASS (at twelve lanes on its second run: the first stopped in the mutants check on
 "Text file busy" from one of its own bench scripts, with no mutant judged). signoff/pending holds one row, under the project's key `xcheck-unknown`: its own four-state check from an unknown start, which fails (Targets), and tb/pending does not exist. `.ci/run` passed in a fresh
-clone of commit 3b59cfb with an empty HOME (20 minutes, with `make formal` in it); the commits after it change
-documents only.
+clone of commit a288929 with an empty HOME (23 minutes, with `make formal` in it).
 
 Releases 1.0 (commit 3618d5c) and 1.1 (commit 9f2a1ae) stay signed off as they were, with both defects; the sections
 below give their figures and how to build them.
@@ -314,7 +313,7 @@ derivative's lock, design and bench checks and takes the derivative through the 
 18 minutes on a clean clone at commit 5767cab, 24 at df5b06a with a routing run sharing the machine, 14 at
 7d9b1b3 beside a detailed route, 20 at ed56595 beside the release runs, 16
 at 010afd5, 46 at 346a9a7 beside that candidate's runs, on a slower machine, 65 at a0ade20 beside
-two detailed routes, on a 15-core machine with a load near 19, 22 at f48d1d5, with the formal check, and 20 at 3b59cfb. Routing, extraction and the whole `signoff` run take about two
+two detailed routes, on a 15-core machine with a load near 19, 22 at f48d1d5, with the formal check, 20 at 3b59cfb and 23 at a288929. Routing, extraction and the whole `signoff` run take about two
 hours a configuration, so they run under `make signoff` and `make signoff LANES=12` and not in CI, and the
 derivative's coverage and mutants, which need only the sources, run in its whole `signoff` run.
 
