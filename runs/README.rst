@@ -159,7 +159,8 @@ Records
 - closure-lanes12.rst: where the derivative lost its setup time against the release, the clock delay cells that
   closed it, and the run that signed it off.
 - handshake-mend.rst: the two RTL defects (stale snapshot copies after a reset, the first tile's late request),
-  their mend and tests, the two forms that failed, and the layouts built again from the mended RTL and signed off.
+  their mend and tests, the two forms that failed, and the layouts built again from the mended RTL and their
+  SIGNOFF PASS runs (not signed off: four-state.rst).
 - four-state.rst: the four-state requirement that the snapshot handshake misses, the designs tried to meet it and
   the formal counterexample that dropped each, and the formal proof of the handshake's own copies.
 - eco-route.rst: why a change routed on the routed block met markers in wiring it had not touched, and the
